@@ -28,7 +28,9 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $kit_dont_use]
 repair_timing -setup -setup_margin 5
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 10
+# Flat timing across the array reads hold inside a tile a few picoseconds
+# worse than the tile alone, so the tile keeps 15 ps in hand.
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placed $build/reports/global_route_check_placement.txt
 global_connect
