@@ -6,6 +6,8 @@ SDC_FUNC := constraints/lsu_top_func.sdc
 SDC_SHIFT := constraints/lsu_top_shift.sdc
 SDC_TILES_OFF := constraints/lsu_top_tiles_off.sdc
 SDC_FLOW := constraints/lsu_top_flow.sdc
+# sourced by every mode's constraints
+LEVEL_COMMON := constraints/lsu_top_common.sdc
 
 # tile views for the floorplan and placement
 export TILE_ABSTRACT := build/lsu_tile/abstract

@@ -45,7 +45,12 @@ set west_margin [expr {round(4.0 / $track_step) * $track_step}]
 set end_margin [expr {round(6.0 / $track_step) * $track_step}]
 set tile_pitch [expr {ceil(($tile_height + 6.0) / $track_step - 1e-6) * $track_step}]
 set channel [expr {$tile_pitch - $tile_height}]
-set strip 20.0
+# The strip carries about 500 bus wires past its middle: the request heads of
+# the four tiles on each side and the four response heads that every tile's
+# return arbiter reads. M3, M5 and M7 give about 40 vertical tracks per um
+# after the routing adjustment and the straps, and the buses may take half of
+# them, which asks for 25 um. The first strip of 20 um overflowed there.
+set strip 26.0
 set tile_east [expr {$west_margin + $tile_width}]
 set die_width [expr {$tile_east + $strip}]
 set die_height [expr {2 * $end_margin + 7 * $tile_pitch + $tile_height}]
@@ -74,9 +79,58 @@ foreach tile $tiles {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# Rows outside the tiles, all on the always-on rail, with a tap every 25 um
+# Rows outside the tiles, all on the always-on rail
 # The rows stop 0.5 um short of each tile, which leaves 5 um of rows in
 # every channel and 3 um in the west margin.
+cut_rows -halo_width_x 0.5 -halo_width_y 0.5
+
+# Rows in the channels and end margins start just west of the tiles' north
+# pins. Cells that the placer had spread further west had their nets cross
+# the tiles, where only M7 is free, and global routing overflowed over the
+# whole column. The west margin keeps its rows.
+set north_pin_x {}
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMax] >= [$tile_master getHeight] - 10} {
+        lappend north_pin_x [$box xMin]
+      }
+    }
+  }
+}
+if {[llength $north_pin_x] == 0} {
+  fail "found no pins on the tile's north edge"
+}
+set open_from [ord::microns_to_dbu [expr {$west_margin + [ord::dbu_to_microns [tcl::mathfunc::min {*}$north_pin_x]] - 2.0}]]
+set margin_end [ord::microns_to_dbu [expr {$west_margin - 0.5}]]
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $open_from || [$box xMax] <= $open_from} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {($margin_end - $x) / $site_width}]
+  set east_x [expr {$x + (($open_from - $x + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+  odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  incr trimmed
+}
+if {$trimmed == 0} {
+  fail "no channel rows were trimmed"
+}
+puts [format "%d channel rows start at x = %.2f um" $trimmed [ord::dbu_to_microns $open_from]]
+
+# a tap every 25 um
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 0.5 -halo_width_y 0.5
 
@@ -120,10 +174,12 @@ set middle [expr {$die_height / 2}]
 set bank_span "[format %.3f [expr {$middle - 45}]]-[format %.3f [expr {$middle + 45}]]"
 set bank_ports [port_names {bank_* core_clk ring_clk}]
 set_io_pin_constraint -pin_names [join $bank_ports] -region right:$bank_span
+# The ring, reset and scan pins lie over the strip, whose logic they serve.
+set strip_span "[format %.3f [expr {$tile_east + 1.0}]]-[format %.3f [expr {$die_width - 1.0}]]"
 set south_ports [port_names {ring_in* core_rst_n ring_rst_n tile_rst_n tile_iso}]
-set_io_pin_constraint -pin_names [join $south_ports] -region bottom:*
+set_io_pin_constraint -pin_names [join $south_ports] -region bottom:$strip_span
 set north_ports [port_names {ring_out* scan_*}]
-set_io_pin_constraint -pin_names [join $north_ports] -region top:*
+set_io_pin_constraint -pin_names [join $north_ports] -region top:$strip_span
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5}
 
