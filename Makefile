@@ -48,6 +48,7 @@ define stamp
 endef
 
 COMMON := flow/scripts/setup.tcl flow/scripts/checks.tcl $(SDC_FUNC)
+COMMON += $(LEVEL_COMMON)
 
 # level wrappers
 tile-%:
@@ -203,7 +204,7 @@ runs/$(LEVEL)_routed.png: $(BUILD)/6_final.gds flow/scripts/picture.py
 abstract: $(BUILD)/abstract/$(TOP).lef
 
 $(BUILD)/abstract.hash: $(BUILD)/$(ABSTRACT_SOURCE).odb FORCE
-	$(call stamp,$@,$(ABSTRACT_SOURCE),$(BUILD)/$(ABSTRACT_SOURCE).odb $(COMMON) flow/scripts/abstract.tcl)
+	$(call stamp,$@,$(ABSTRACT_SOURCE),$(BUILD)/$(ABSTRACT_SOURCE).odb $(COMMON) $(ABSTRACT_INPUTS) flow/scripts/abstract.tcl)
 
 $(BUILD)/abstract/$(TOP).lef: $(BUILD)/abstract.hash
 	@mkdir -p $(BUILD)/abstract
@@ -340,8 +341,200 @@ top_picture: $(BUILD)/6_top_final.gds flow/scripts/lsu_top_picture.py
 	  -r flow/scripts/lsu_top_picture.py 2>&1 | tee $(BUILD)/logs/top_picture.log
 endif
 
+# Hand-off views of each level from its final database, in build/handoff/LEVEL
+#
+#   make handoff               both levels
+#   make handoff-tile          the tile alone
+#   make handoff-top           the top alone, with the tile's views as they are
+#   make signoff               every level rebuilt to GDS, its views, the sign-off
+#                              of both levels and the project's own checks
+HANDOFF_ROOT ?= build/handoff
+HANDOFF := $(HANDOFF_ROOT)/$(TOP)
+# procedures for the port budgets, which every mode's constraints source
+SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
+
+ifeq ($(LEVEL),lsu_top)
+FINAL_STAGE := 6_top_final
+HANDOFF_SDC := $(SDC_FUNC) $(SDC_TILES_OFF) $(SDC_SHIFT) constraints/lsu_top_common.sdc
+# The top's views are timed with the tile's views of the same corner.
+ABSTRACT_INPUTS := constraints/lsu_top_common.sdc $(foreach corner,ss tt ff,$(TILE_ABSTRACT)/lsu_tile_$(corner).lib)
+else
+FINAL_STAGE := 6_final
+HANDOFF_SDC := $(SDC_FUNC) $(SDC_SHIFT)
+endif
+
+ifneq ($(filter handoff_views,$(MAKECMDGOALS)),)
+ifneq ($(ABSTRACT_SOURCE),$(FINAL_STAGE))
+$(error the hand-off views of $(TOP) come from $(FINAL_STAGE): give ABSTRACT_SOURCE=$(FINAL_STAGE))
+endif
+endif
+
+.PHONY: handoff handoff-tile handoff-top handoff_views
+
+handoff:
+	$(MAKE) LEVEL=lsu_tile ABSTRACT_SOURCE=6_final handoff_views
+	$(MAKE) LEVEL=lsu_top BUILD=$(TOP_BUILD) ABSTRACT_SOURCE=6_top_final handoff_views
+
+handoff-tile:
+	$(MAKE) LEVEL=lsu_tile ABSTRACT_SOURCE=6_final handoff_views
+
+handoff-top:
+	$(MAKE) LEVEL=lsu_top BUILD=$(TOP_BUILD) ABSTRACT_SOURCE=6_top_final handoff_views
+
+handoff_views: $(addprefix $(HANDOFF)/$(TOP),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .upf) \
+  $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC)) sdc.tcl)
+	@ls -l $(HANDOFF)
+
+# layout, parasitics and power intent as the flow wrote them
+$(HANDOFF)/$(TOP).gds: $(BUILD)/$(FINAL_STAGE).gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(BUILD)/$(FINAL_STAGE).spef: $(BUILD)/$(FINAL_STAGE).odb ;
+
+$(HANDOFF)/$(TOP).spef: $(BUILD)/$(FINAL_STAGE).spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).upf: upf/$(TOP).upf
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# LEF and Liberty, as written for the level above
+$(HANDOFF)/$(TOP).lef: $(BUILD)/abstract/$(TOP).lef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/abstract/$(TOP).lef
+	@mkdir -p $(dir $@)
+	cp $(BUILD)/abstract/$(TOP)_$*.lib $@
+
+# gate-level netlist without fill and taps
+$(BUILD)/handoff_netlist.hash: $(BUILD)/$(FINAL_STAGE).odb FORCE
+	$(call stamp,$@,,$(BUILD)/$(FINAL_STAGE).odb flow/scripts/netlist.tcl)
+
+$(HANDOFF)/$(TOP).v: $(BUILD)/handoff_netlist.hash
+	@mkdir -p $(dir $@)
+	INPUT_DB=$(BUILD)/$(FINAL_STAGE).odb OUTPUT_NETLIST=$@ \
+	  $(OPENROAD) flow/scripts/netlist.tcl 2>&1 | tee $(BUILD)/logs/handoff_netlist.log
+
+# Constraints of every mode. They source the budget procedures from beside
+# them in the hand-off, so that the folder needs no signoff installation.
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	sed 's|^source $(SIGNOFF_SDC)$$|source [file join [file dirname [info script]] sdc.tcl]|' $< > $@
+	@if grep -n '^\s*source\s\+/' $@; then echo "$@ sources a file outside the hand-off"; exit 1; fi
+
+$(HANDOFF)/sdc.tcl: $(SIGNOFF_SDC)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# make signoff runs every step below once and in order, whatever failed
+# before it. A step whose needs did not pass is not run and fails. The
+# sign-off steps pass only on a last line of SIGNOFF PASS.
+SIGNOFF_RUN ?= build/signoff/steps
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifeq ($(origin THREADS),file)
+THREADS := 8
+endif
+endif
+SIGNOFF_MAKE = $(MAKE) THREADS=$(THREADS)
+
+SIGNOFF_STEPS := tile-final tile-abstract top-final top-bumps handoff-tile handoff-top \
+  signoff-lsu_tile signoff-lsu_top scan-shift-sim scan-shift-sim-top reset-x-sim powerdown-sim upf-check \
+  flat-timing clock-report check-targets
+SIGNOFF_VERDICT_STEPS := signoff-lsu_tile signoff-lsu_top
+
+# levels to GDS, with the tile's views from its routed database
+SIGNOFF_STEP_tile-final = $(SIGNOFF_MAKE) tile-final
+SIGNOFF_STEP_tile-abstract = $(SIGNOFF_MAKE) tile-abstract ABSTRACT_SOURCE=6_final
+SIGNOFF_NEEDS_tile-abstract := tile-final
+SIGNOFF_STEP_top-final = $(SIGNOFF_MAKE) top-top_final TOP_BUILD=build/lsu_top
+SIGNOFF_NEEDS_top-final := tile-abstract
+
+# The bump plan is written into signoff/lsu_top.toml, so a grid that has
+# moved since the last commit leaves that file changed.
+SIGNOFF_STEP_top-bumps = $(SIGNOFF_MAKE) top-bumps TOP_BUILD=build/lsu_top
+SIGNOFF_NEEDS_top-bumps := tile-abstract
+
+# hand-off views
+SIGNOFF_STEP_handoff-tile = $(SIGNOFF_MAKE) handoff-tile
+SIGNOFF_NEEDS_handoff-tile := tile-abstract
+SIGNOFF_STEP_handoff-top = $(SIGNOFF_MAKE) handoff-top TOP_BUILD=build/lsu_top
+SIGNOFF_NEEDS_handoff-top := top-final handoff-tile
+
+# sign-off of each level
+SIGNOFF_STEP_signoff-lsu_tile = signoff run signoff/lsu_tile.toml --out build/signoff/lsu_tile -j $(THREADS)
+SIGNOFF_NEEDS_signoff-lsu_tile := tile-final
+SIGNOFF_STEP_signoff-lsu_top = signoff run signoff/lsu_top.toml --out build/signoff/lsu_top -j $(THREADS)
+SIGNOFF_NEEDS_signoff-lsu_top := top-final top-bumps
+
+# gate-level simulations on the hand-off netlists
+SIGNOFF_SIM = $(SIGNOFF_MAKE) SIM_BUILD=$(SIGNOFF_RUN)/sim \
+  SIM_TILE_NETLIST=$(HANDOFF_ROOT)/lsu_tile/lsu_tile.v SIM_TOP_NETLIST=$(HANDOFF_ROOT)/lsu_top/lsu_top.v \
+  SCAN_TILE_NETLIST=$(HANDOFF_ROOT)/lsu_tile/lsu_tile.v SCAN_TOP_NETLIST=$(HANDOFF_ROOT)/lsu_top/lsu_top.v \
+  SCAN_TILE_REPORT=build/lsu_tile/reports/scan_chains.txt SCAN_TOP_REPORT=build/lsu_top/reports/3_2_top_scan_chains.txt
+SIGNOFF_STEP_scan-shift-sim = $(SIGNOFF_SIM) scan-shift-sim
+SIGNOFF_NEEDS_scan-shift-sim := handoff-tile
+SIGNOFF_STEP_scan-shift-sim-top = $(SIGNOFF_SIM) scan-shift-sim-top
+SIGNOFF_NEEDS_scan-shift-sim-top := handoff-tile handoff-top
+SIGNOFF_STEP_reset-x-sim = $(SIGNOFF_SIM) reset-x-sim
+SIGNOFF_NEEDS_reset-x-sim := handoff-tile handoff-top
+SIGNOFF_STEP_powerdown-sim = $(SIGNOFF_SIM) powerdown-sim
+SIGNOFF_NEEDS_powerdown-sim := handoff-tile handoff-top
+SIGNOFF_STEP_upf-check = $(SIGNOFF_SIM) upf-check
+SIGNOFF_NEEDS_upf-check := handoff-tile handoff-top
+
+# flat timing, clock arrivals and the targets that the command does not measure
+SIGNOFF_STEP_flat-timing = $(SIGNOFF_MAKE) flat-timing
+SIGNOFF_NEEDS_flat-timing := tile-final top-final
+SIGNOFF_STEP_clock-report = $(SIGNOFF_MAKE) clock-report
+SIGNOFF_NEEDS_clock-report := tile-final top-final
+SIGNOFF_STEP_check-targets = $(SIGNOFF_MAKE) check-targets
+SIGNOFF_NEEDS_check-targets := signoff-lsu_tile signoff-lsu_top
+
+define newline
+
+
+endef
+
+# signoff_step NAME: one line PASS or FAIL, with minutes and the log's path
+define signoff_step
+	@blocked=; \
+	for need in $(SIGNOFF_NEEDS_$(1)); do \
+	  grep -qs '^PASS' $(SIGNOFF_RUN)/$$need.result || blocked="$$blocked $$need"; \
+	done; \
+	start=$$(date +%s); \
+	if [ -n "$$blocked" ]; then \
+	  echo "not run, because$$blocked failed" > $(SIGNOFF_RUN)/$(1).log; result=FAIL; \
+	elif ( $(or $(SIGNOFF_STEP_$(1)),false) ) > $(SIGNOFF_RUN)/$(1).log 2>&1 \
+	  $(if $(filter $(1),$(SIGNOFF_VERDICT_STEPS)),&& tail -n 1 $(SIGNOFF_RUN)/$(1).log | grep -q '^SIGNOFF PASS '); then \
+	  result=PASS; \
+	else \
+	  result=FAIL; \
+	fi; \
+	printf '%s  %-18s %4d min  %s\n' $$result $(1) $$(( ($$(date +%s) - start) / 60 )) $(SIGNOFF_RUN)/$(1).log \
+	  | tee $(SIGNOFF_RUN)/$(1).result
+endef
+
+.PHONY: signoff
+
+signoff:
+	@rm -rf $(SIGNOFF_RUN)
+	@mkdir -p $(SIGNOFF_RUN)
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step))$(newline))
+	@cat $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_RUN)/$(step).result) > $(SIGNOFF_RUN)/summary.txt
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_RUN)/summary.txt); \
+	failed=$$(grep -c '^FAIL' $(SIGNOFF_RUN)/summary.txt); \
+	echo "signoff: $$passed passed, $$failed failed, logs in $(SIGNOFF_RUN)"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_STEPS)) ]
+
 clean:
 	rm -rf $(BUILD)
 
 include ci.mk
 include scripts/sim/sim.mk
+
+# flat timing and the targets that the command does not measure, where present
+-include scripts/flat/flat.mk
+-include scripts/targets/targets.mk

@@ -2,7 +2,7 @@
 # checks of both levels run beside the tile's flow through placement, then the
 # early constraint checks of both levels and the tile's floorplan check.
 CI_OUT := build/ci
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan
 

@@ -1,4 +1,4 @@
-# lsu_top fill, final database and DEF, and timing on extracted parasitics: reads INPUT_DB and the tile's Liberty from TILE_ABSTRACT, writes OUTPUT_DB and OUTPUT_DEF
+# lsu_top fill, final database and DEF, and timing on extracted parasitics: reads INPUT_DB and the tile's Liberty from TILE_ABSTRACT, writes OUTPUT_DB, OUTPUT_DEF and 6_top_final.spef
 source [file dirname [info script]]/setup.tcl
 
 set abstract [expr {[info exists ::env(TILE_ABSTRACT)] ? $::env(TILE_ABSTRACT) : "build/lsu_tile/abstract"}]
@@ -19,7 +19,13 @@ write_def $::env(OUTPUT_DEF)
 # Timing, extracted, in the functional mode with scan_en free
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
+# The extracted parasitics are written for the hand-off and read back once for
+# each corner, as in the tile's final stage.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_top_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_top_final.spef
+}
 set report [open $build/reports/6_top_final.txt w]
 puts $report "wns_ps          [sta::format_time [sta::worst_slack_cmd max] 1]"
 puts $report "tns_ps          [sta::format_time [sta::total_negative_slack_cmd max] 1]"

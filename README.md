@@ -68,7 +68,9 @@ never committed.
 | `make ci` | the test command: design, bench and mutants of both levels by `signoff`, the tile through placement with its abstract, the top's synthesis, early constraint checks of both levels, and the floorplan check with its fault |
 | `make tile-final`, `make tile-abstract ABSTRACT_SOURCE=6_final` | the tile to GDS and its LEF and Liberty for SS, TT and FF |
 | `make top-top_cts TOP_BUILD=build/lsu_top` | the top through its clock trees |
+| `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the constraints of every mode and the UPF of each level, from its final database, in `build/handoff/lsu_tile` and `build/handoff/lsu_top` |
 | `signoff run signoff/lsu_tile.toml` | the tile's whole sign-off |
+| `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step (hours, outside CI) |
 | `make powerdown-sim reset-x-sim scan-shift-sim sim-selftest upf-check` | the project's own gate-level checks, each seen to fail on a broken input |
 | `make -C model` | the two Murphi models |
 
