@@ -17,3 +17,12 @@ lsu_top_reset_chain_ends,lsu_top,3_top_place,-42.5,,,,,,20af4a6,chains end on a 
 lsu_top_reset_chain_ends,lsu_top,4_top_cts,-105.4,,,,,,20af4a6,worst paths bank_rsp_valid into the response skids' data enables
 lsu_top_skid_load_free,lsu_top,3_top_place,9.8,0.0,,,,,2ee1451,response and bank skids load a free entry every cycle; 23916 cells; 0.1% SLVT
 lsu_top_skid_load_free,lsu_top,4_top_cts,19.9,0.0,6.4,,,,2ee1451,setup met at SS after both trees; hold at FF +6.4 ps in the flow's report
+lsu_top_channel_rows,lsu_top,5_1 probe (3 congestion iterations),,,,517,,,c6672c0,26 um strip and no channel rows west of the tiles' north pins; overflow only at the strip's middle (from 61795 with the 20 um strip and open channels)
+lsu_top_strip_34,lsu_top,3_top_place,91.5,0.0,,,,,c314a3f+changes,34 um strip; M7 adjustment 0.1; old tile views (122.04 x 61.02 um)
+lsu_top_strip_34,lsu_top,4_top_cts,15.6,0.0,9.9,,,,c314a3f+changes,
+lsu_top_strip_34,lsu_top,5_1_top_global_route,25.2,0.0,1.6,0,,,c314a3f+changes,no overflow after 1 min of global routing; before repair -17.4/-470.7
+lsu_top_strip_34,lsu_top,5_2_top_detailed_route (stopped),,,,,,,c314a3f+changes,DRT-0073 no access point for u_tile_0/cfg_load: the core grid's M5 straps ended against the tiles' north pins
+lsu_tile_outline_118,lsu_tile,3_place,11.6,0.0,,,,3930,b5f43c2,allowance 1.18: die 126.36 x 63.18 um; 50.5% after placement
+lsu_tile_outline_118,lsu_tile,4_cts,10.7,0.0,9.9,,,,b5f43c2,4293 hold buffers
+lsu_tile_outline_118,lsu_tile,5_1_global_route,1.0,0.0,11.5,0,,,b5f43c2,hold margin 15 ps; before repair -54.2/-4821.1
+lsu_tile_outline_118,lsu_tile,6_final,15.7,0.0,9.3,0,0,4660,b5f43c2,detailed route 47 min on 8 threads with 0 violations; 31145 cells; utilization 59.9% against 58%

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
   -output_drc $build/reports/5_2_top_detailed_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 set violations [detailed_route_num_drvs]

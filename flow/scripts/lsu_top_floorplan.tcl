@@ -45,12 +45,13 @@ set west_margin [expr {round(4.0 / $track_step) * $track_step}]
 set end_margin [expr {round(6.0 / $track_step) * $track_step}]
 set tile_pitch [expr {ceil(($tile_height + 6.0) / $track_step - 1e-6) * $track_step}]
 set channel [expr {$tile_pitch - $tile_height}]
-# The strip carries about 500 bus wires past its middle: the request heads of
-# the four tiles on each side and the four response heads that every tile's
-# return arbiter reads. M3, M5 and M7 give about 40 vertical tracks per um
-# after the routing adjustment and the straps, and the buses may take half of
-# them, which asks for 25 um. The first strip of 20 um overflowed there.
-set strip 26.0
+# The strip's width is set by the wires that pass its middle. A global route
+# of a 26 um strip counted 1,090 of them on M3, M5 and M7 (the request heads
+# of the tiles on each side, the four response heads that every tile's return
+# arbiter reads, their repair buffers and the local nets) and overflowed there.
+# After the routing adjustments and the straps those layers give about 46
+# tracks per um, so 34 um keeps the middle at 70% of its tracks.
+set strip 34.0
 set tile_east [expr {$west_margin + $tile_width}]
 set die_width [expr {$tile_east + $strip}]
 set die_height [expr {2 * $end_margin + 7 * $tile_pitch + $tile_height}]
@@ -80,9 +81,10 @@ foreach tile $tiles {
 }
 
 # Rows outside the tiles, all on the always-on rail
-# The rows stop 0.5 um short of each tile, which leaves 5 um of rows in
-# every channel and 3 um in the west margin.
-cut_rows -halo_width_x 0.5 -halo_width_y 0.5
+# The rows stop 1 um short of each tile, where the grid's straps stop too,
+# so that the router reaches the tiles' edge pins past the straps' ends. That
+# leaves about 4 um of rows in every channel and 2.5 um in the west margin.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
 # Rows in the channels and end margins start just west of the tiles' north
 # pins. Cells that the placer had spread further west had their nets cross
@@ -105,7 +107,7 @@ if {[llength $north_pin_x] == 0} {
   fail "found no pins on the tile's north edge"
 }
 set open_from [ord::microns_to_dbu [expr {$west_margin + [ord::dbu_to_microns [tcl::mathfunc::min {*}$north_pin_x]] - 2.0}]]
-set margin_end [ord::microns_to_dbu [expr {$west_margin - 0.5}]]
+set margin_end [ord::microns_to_dbu [expr {$west_margin - 1.0}]]
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -132,7 +134,7 @@ puts [format "%d channel rows start at x = %.2f um" $trimmed [ord::dbu_to_micron
 
 # a tap every 25 um
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0.5 -halo_width_y 0.5
+  -halo_width_x 1.0 -halo_width_y 1.0
 
 # Pins
 # Each tile's token channels sit beside it, inputs on the west edge and
@@ -205,7 +207,7 @@ set group_width 10.0
 dict for {index bottom} $tile_y {
   set region [odb::dbRegion_create $block tile_${index}_strip]
   odb::dbBox_create $region \
-    [ord::microns_to_dbu [expr {$tile_east + 0.5}]] \
+    [ord::microns_to_dbu [expr {$tile_east + 1.0}]] \
     [ord::microns_to_dbu [expr {$bottom - $channel / 2}]] \
     [ord::microns_to_dbu [expr {$tile_east + $group_width}]] \
     [ord::microns_to_dbu [expr {$bottom + $tile_height + $channel / 2}]]

@@ -13,7 +13,10 @@ source $platform/setRC.tcl
 # M7 is free, and it carries the buses between each tile's strip and the
 # bank logic at the middle.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.3
+# M7 has no pins and carries only the long buses, so it keeps more of its
+# tracks than the layers below.
+set_global_routing_layer_adjustment M2-M6 0.3
+set_global_routing_layer_adjustment M7 0.1
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_top_congestion.rpt -verbose
 
 # Timing on global-route parasitics

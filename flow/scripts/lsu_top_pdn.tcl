@@ -87,8 +87,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Tiles' supply pins
 # The tiles export their M6 straps as pins. The top's M7 straps land on them,
 # with the same cut pitch as above.
+# The core grid stops 1 um short of every tile. Straps that ran up to the
+# tile's edge sat beside its M5 pins on the north edge and its M6 pins on the
+# east and west edges, and left some of them without an access point.
 define_pdn_grid -name tiles -macro -cells [lsort -unique [lmap inst $tiles {[$inst getMaster] getName}]] \
-  -voltage_domains CORE -halo {0 0 0 0}
+  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
