@@ -49,7 +49,8 @@
       "+test=resets +seed=1",
       "+test=reset_sweep +seed=1",
       "+test=review +seed=1",
-      "+test=ring +seed=1"
+      "+test=ring +seed=1",
+      "+test=counters +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

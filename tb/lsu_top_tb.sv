@@ -41,6 +41,14 @@ module lsu_top_tb;
 
   localparam int MODE_MISS = 0;
   localparam int MODE_MIXED = 1;
+  localparam int MODE_GROUP = 2;
+
+  // A group is eight tokens in a row on each of a tile's channels, all to one
+  // doubleword. With one region on every channel and a bank slower than the
+  // 32 cycles the group takes to allocate, its first load issues and the
+  // other 31 join.
+  localparam int GROUP_TOKENS = 8;
+  localparam int GROUP_BANK_DELAY = 48;
 
   // clocks and plusargs
   real core_period_ns = 1.25;
@@ -183,6 +191,7 @@ module lsu_top_tb;
   int response_wait_worst = 0;
   int bank_delay_min = 2;
   int bank_delay_max = 6;
+  int tile_bank_delay[TILES];
   int long_delay_remaining = 0;
   int long_delay_cycles = 0;
 
@@ -257,6 +266,11 @@ module lsu_top_tb;
     channel = lane % 4;
     if (lane_mode[lane] == MODE_MIXED && chance(merge_percent)) begin
       doubleword = {tile_epoch[tile], 1'b1, 26'(random_range(0, pool_size - 1) * 8) ^ {pool_salt[tile], 3'b000}};
+    end else if (lane_mode[lane] == MODE_GROUP) begin
+      count = lane_count[lane] / GROUP_TOKENS;
+      lane_count[lane]++;
+      low = 24'(((count >> 3) << 5) | (lane_bank[lane] << 3) | (count & 7));
+      doubleword = {tile_epoch[tile], 1'b0, 2'b00, low};
     end else begin
       count = lane_count[lane];
       lane_count[lane] = count + 1;
@@ -395,6 +409,8 @@ module lsu_top_tb;
         if (long_delay_remaining > 0) begin
           long_delay_remaining--;
           entry.due = cycle + long_delay_cycles - 1;
+        end else if (tile_bank_delay[tile] > 0) begin
+          entry.due = cycle + tile_bank_delay[tile] - 1;
         end else begin
           entry.due = cycle + random_range(bank_delay_min, bank_delay_max) - 1;
         end
@@ -1282,6 +1298,7 @@ module lsu_top_tb;
       pool_salt[tile] = 23'(random32());
       stale_pending[tile] = 0;
       tile_requests[tile] = 0;
+      tile_bank_delay[tile] = 0;
       for (int channel = 0; channel < 4; channel++) begin
         region_live[tile][channel] = 9'h0;
         region_alt[tile][channel] = 9'h0;
@@ -2141,6 +2158,90 @@ module lsu_top_tb;
     check_all_counters();
   endtask
 
+  // Counters past bit 19. The issuing tiles stream misses, each on a bank of
+  // its own that answers in one cycle, and the joining tiles stream groups,
+  // until each has counted target requests or joins. Every tile's counters
+  // are then fetched through the ring and compared with the model.
+  function automatic longint counted(int tile, bit issuing);
+    return issuing ? tile_model[tile].expected_issued() : tile_model[tile].expected_merged();
+  endfunction
+
+  task automatic count_up_to(longint target, logic [TILES-1:0] issuing, logic [TILES-1:0] joining);
+    logic [8:0] values[TILES][4];
+    logic [TILES-1:0] running;
+
+    // one region for every channel of a joining tile, so the channels join
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        values[tile][channel] = joining[tile] ? region_station[tile][0] : region_station[tile][channel];
+      end
+    end
+    write_region_values(values);
+
+    for (int tile = 0; tile < TILES; tile++) begin
+      int unsigned start;
+      start = 0;
+      for (int lane = 4 * tile; lane < 4 * tile + 4; lane++) begin
+        start = lane_count[lane] > start ? lane_count[lane] : start;
+      end
+      start = (start / GROUP_TOKENS + 1) * GROUP_TOKENS;
+      for (int lane = 4 * tile; lane < 4 * tile + 4; lane++) begin
+        lane_rate[lane] = (issuing[tile] || joining[tile]) ? 100 : 0;
+        lane_mode[lane] = joining[tile] ? MODE_GROUP : MODE_MISS;
+        lane_bank[lane] = tile % BANKS;
+        lane_budget[lane] = -1;
+        out_ready_rate[lane] = 100;
+        lane_count[lane] = start;
+      end
+      tile_bank_delay[tile] = joining[tile] ? GROUP_BANK_DELAY : 1;
+    end
+
+    running = issuing | joining;
+    while (running != '0) begin
+      wait_cycles(64);
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (running[tile] && counted(tile, issuing[tile]) >= target) begin
+          for (int lane = 4 * tile; lane < 4 * tile + 4; lane++) begin
+            lane_rate[lane] = 0;
+          end
+          running[tile] = 1'b0;
+        end
+      end
+    end
+    quiesce();
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_bank_delay[tile] = 0;
+      if (issuing[tile] || joining[tile]) begin
+        $display("NOTE tile %0d issued %0d merged %0d at cycle %0d", tile, tile_model[tile].expected_issued(),
+                 tile_model[tile].expected_merged(), cycle);
+      end
+    end
+    check_all_counters();
+  endtask
+
+  // Tiles 0 to 3 pass 2^19 requests and tiles 4 to 7 2^19 joins, which takes
+  // about 2^19 cycles because the four banks take one request each per cycle.
+  // The first fetch sees bits 12 to 18 set and bit 19 clear, the second the
+  // reverse, with every other bit checked as well.
+  task automatic test_counters();
+    logic [TILES-1:0] issuing;
+    logic [TILES-1:0] joining;
+    issuing = 8'h0F;
+    joining = 8'hF0;
+    for (int stage = 0; stage < 2; stage++) begin
+      logic [7:0] expected_top;
+      expected_top = stage == 0 ? 8'h7F : 8'h80;
+      count_up_to({expected_top, 12'h100}, issuing, joining);
+      for (int tile = 0; tile < TILES; tile++) begin
+        longint count;
+        count = counted(tile, issuing[tile]);
+        if (count >> 12 != longint'(expected_top)) begin
+          fail($sformatf("tile %0d counted %0d, outside the range this stage must test", tile, count));
+        end
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     #(2_000_000.0);
@@ -2167,6 +2268,7 @@ module lsu_top_tb;
       "reset_sweep": test_reset_sweep();
       "review": test_review();
       "ring": test_ring();
+      "counters": test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     quiesce();
