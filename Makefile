@@ -204,7 +204,7 @@ runs/$(LEVEL)_routed.png: $(BUILD)/6_final.gds flow/scripts/picture.py
 abstract: $(BUILD)/abstract/$(TOP).lef
 
 $(BUILD)/abstract.hash: $(BUILD)/$(ABSTRACT_SOURCE).odb FORCE
-	$(call stamp,$@,$(ABSTRACT_SOURCE),$(BUILD)/$(ABSTRACT_SOURCE).odb $(COMMON) $(ABSTRACT_INPUTS) flow/scripts/abstract.tcl)
+	$(call stamp,$@,$(ABSTRACT_SOURCE),$(BUILD)/$(ABSTRACT_SOURCE).odb $(COMMON) $(ABSTRACT_INPUTS) flow/scripts/abstract.tcl flow/scripts/pin_windows.tcl)
 
 $(BUILD)/abstract/$(TOP).lef: $(BUILD)/abstract.hash
 	@mkdir -p $(BUILD)/abstract

@@ -42,7 +42,10 @@ set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 set track_step 0.192
 
 set west_margin [expr {round(4.0 / $track_step) * $track_step}]
-set end_margin [expr {round(6.0 / $track_step) * $track_step}]
+# The end margins carry tile 7's north pins, and tile 0's south pins, to the
+# strip beside the top's own ring and scan pins. At 6 um the north margin
+# overflowed on M2 and M4 beside the strip.
+set end_margin [expr {round(8.0 / $track_step) * $track_step}]
 set tile_pitch [expr {ceil(($tile_height + 6.0) / $track_step - 1e-6) * $track_step}]
 set channel [expr {$tile_pitch - $tile_height}]
 # The strip's width is set by the wires that pass its middle. A global route
