@@ -50,8 +50,14 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The extracted parasitics are written and read back, as in the final stage.
+# Taken straight from extract_parasitics, the tile's clock port net had none,
+# and the views put its registers' mean arrival at 194 ps at SS against 269 ps
+# with the written SPEF, so the top's tree clocked the tiles about 100 ps late.
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/abstract/$::env(TOP)_$corner.spef
+  read_spef $build/abstract/$::env(TOP)_$corner.spef
 } else {
   estimate_parasitics -placement
 }

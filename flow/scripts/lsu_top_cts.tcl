@@ -33,14 +33,20 @@ estimate_parasitics -placement
 # Tile clock pins against the top's registers
 # A tile's registers see its pin's arrival plus its insertion delay, which
 # should equal the mean arrival at the top's core_clk registers.
+# The middle of the view's earliest and latest clock tree paths stands for
+# the mean arrival at the tile's registers.
 proc tile_insertion_ps {liberty} {
   set channel [open $liberty]
   set text [read $channel]
   close $channel
-  if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-    fail "$liberty has no max_clock_tree_path on core_clk"
+  foreach kind {min max} {
+    set pattern [format {pin\("core_clk"\).*?%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      fail "$liberty has no ${kind}_clock_tree_path on core_clk"
+    }
+    set path($kind) $value
   }
-  return $value
+  return [expr {($path(min) + $path(max)) / 2.0}]
 }
 
 proc report_tile_clocks {file} {

@@ -1,9 +1,12 @@
 # Pin windows in an abstract's obstructions
 # write_abstract_lef -bloat_occupied_layers covers each layer with one
 # rectangle, the pins included, and the router above then finds no access
-# point on some of the pins (DRT-0073). This cuts a window of one track pitch
-# around every signal pin out of its layer's obstruction, and rewrites the LEF
-# in place. The block must be the one that the LEF was written from.
+# point on the pins (DRT-0073): it reaches a block's pin by a via from the
+# layer above. This cuts a window around every signal pin out of the
+# obstructions of its own layer (one track pitch wide) and of the layer above
+# (two pitches, which the via's landing and its line end need), and
+# rewrites the LEF in place. The block must be the one that the LEF was
+# written from.
 
 # rectangles of box minus the windows, by horizontal slabs
 proc subtract_windows {box windows} {
@@ -51,11 +54,17 @@ proc open_pin_windows {lef_path} {
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        set pitch [$layer getPitch]
-        dict lappend windows [$layer getName] [list \
-          [expr {double([$box xMin] - $pitch) / $dbu}] [expr {double([$box yMin] - $pitch) / $dbu}] \
-          [expr {double([$box xMax] + $pitch) / $dbu}] [expr {double([$box yMax] + $pitch) / $dbu}]]
+        set pin_layer [$box getTechLayer]
+        set above [$tech findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 1}]]
+        foreach layer [list $pin_layer $above] pitches {2 3} {
+          if {$layer eq "NULL"} {
+            continue
+          }
+          set pitch [expr {$pitches * [$layer getPitch]}]
+          dict lappend windows [$layer getName] [list \
+            [expr {double([$box xMin] - $pitch) / $dbu}] [expr {double([$box yMin] - $pitch) / $dbu}] \
+            [expr {double([$box xMax] + $pitch) / $dbu}] [expr {double([$box yMax] + $pitch) / $dbu}]]
+        }
       }
     }
   }
