@@ -162,7 +162,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.hash
 detailed_route: $(BUILD)/5_2_detailed_route.odb
 
 $(BUILD)/5_2_detailed_route.hash: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$@,,$(BUILD)/5_1_global_route.odb $(COMMON) flow/scripts/detailed_route.tcl)
+	$(call stamp,$@,,$(BUILD)/5_1_global_route.odb $(COMMON) flow/scripts/detailed_route.tcl flow/scripts/route_repair.tcl)
 
 $(BUILD)/5_2_detailed_route.odb: $(BUILD)/5_2_detailed_route.hash
 	INPUT_DB=$(BUILD)/5_1_global_route.odb OUTPUT_DB=$@ \
@@ -303,7 +303,7 @@ $(BUILD)/5_1_top_global_route.odb: $(BUILD)/5_1_top_global_route.hash
 top_detailed_route: $(BUILD)/5_2_top_detailed_route.odb
 
 $(BUILD)/5_2_top_detailed_route.hash: $(BUILD)/5_1_top_global_route.odb FORCE
-	$(call stamp,$@,,$(BUILD)/5_1_top_global_route.odb $(COMMON) flow/scripts/lsu_top_detailed_route.tcl)
+	$(call stamp,$@,,$(BUILD)/5_1_top_global_route.odb $(COMMON) flow/scripts/lsu_top_detailed_route.tcl flow/scripts/route_repair.tcl)
 
 $(BUILD)/5_2_top_detailed_route.odb: $(BUILD)/5_2_top_detailed_route.hash
 	INPUT_DB=$(BUILD)/5_1_top_global_route.odb OUTPUT_DB=$@ \

@@ -33,13 +33,13 @@ The design is built in the ASAP7 kit for 800 MHz (1.25 ns) at the SS corner
      - ``core_clk``
      - ``func``, ``shift``
      - 26,000
-     - 122.04 x 61.02 um, 58% utilization when routed, M1 to M6
+     - 126.36 x 63.18 um, 59.9% utilization when routed (58% planned), M1 to M6
    * - ``lsu_top``
      - 1
      - ``core_clk``, ``ring_clk``
      - ``func``, ``tiles_off``, ``shift``
      - 16,000 of its own
-     - 146.07 x 543.32 um, signals to M7
+     - 164.39 x 564.49 um, signals to M7
 
 Both outlines are derived in the floorplan section below.
 
@@ -718,40 +718,50 @@ makes this derivation from the netlist that it reads, and the figures below
 are those of the tile floorplan run. Cell areas are the kit's, where the LEF
 size equals the Liberty area.
 
+The allowance comes from the routed tiles themselves. The first routed tile,
+with 10% allowed, grew 18% from the scan netlist and landed at 62.3%. The
+second, with 18% allowed and 15 ps of hold margin at global route, grew 22% and
+landed at 59.9%. Most of the growth is hold buffers on the scan links, which
+the stitch orders by location only (4,293 at the second tile's clock tree
+stage). A third outline with 23% allowed (129.06 x 64.53 um) left nine
+violations in detailed routing where three north pins meet their wires, and
+the repair of those nets stopped on the router's connectivity check, so the
+tile stays at the second outline and its utilization is a miss.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Count
      - Area (um2)
-   * - Synthesized cells (window_depth_sizing run, depth 24)
+   * - Synthesized cells (depth 24)
      - 22,388
-     - 3,353
+     - 3,358
    * - Scan flops, DFFHQNx1 (0.2916 um2) swapped to SDFHx1 (0.3645 um2), all
        registers but the two first synchronizer stages
      - 5,746
      - 419 more
    * - Tap and end cells (TAPCELL, 0.0292 um2)
-     - 892
-     - 26
+     - 1,040
+     - 30
    * - Cells with scan and taps
      -
-     - 3,798
-   * - Tree and repair buffers, 10% allowance
+     - 3,807
+   * - Tree and repair buffers, 18% allowance
      -
-     - 380
+     - 685
    * - Core needed at 58%
      -
-     - 7,204
-   * - Core built, 120.96 x 59.94 um (222 rows)
+     - 7,746
+   * - Core built, 125.28 x 62.10 um (230 rows)
      -
-     - 7,250
+     - 7,780
 
 The die is twice as wide as tall and the core sits 0.54 um inside it on every
 side, so the M5 and M6 straps end short of the pins. The die height ``h``
-follows from ``(2h - 1.08)(h - 1.08) = 7,204``, which gives 60.83 um and a
-core of 59.75 um. That rounds up to 222 rows of 0.27 um, so the core is
-59.94 um high and the die 122.04 x 61.02 um (7,447 um2).
+follows from ``(2h - 1.08)(h - 1.08) = 7,746``, which gives 63.05 um and a
+core of 61.97 um. That rounds up to 230 rows of 0.27 um, so the core is
+62.10 um high and the die 126.36 x 63.18 um (7,983 um2).
 
 .. list-table:: Tile utilization
    :header-rows: 1
@@ -760,17 +770,17 @@ core of 59.75 um. That rounds up to 222 rows of 0.27 um, so the core is
      - Utilization
      - Source
    * - Floorplan, scan flops and taps
-     - 52.4%
+     - 48.9%
      - tile floorplan run
-   * - Floorplan, with the 10% allowance
-     - 57.6%
+   * - Floorplan, with the 18% allowance
+     - 57.7%
      - tile floorplan run
-   * - After placement (3,919 um2 of cells and taps)
-     - 54.0%
+   * - After placement (3,930 um2 of cells and taps)
+     - 50.5%
      - tile placement run
-   * - Routed
-     - from the first routed run
-     -
+   * - Routed (4,660 um2 of cells and taps)
+     - 59.9%, against 58%
+     - tile final stage
 
 Data flows west to east. The in skids sit at the west edge, the select stage
 and the miss table in the middle, and the issue queue at the east edge beside
@@ -840,42 +850,52 @@ pins lie on the top's tracks.
      - 4 um rounded to the track pitch
      - 4.032
    * - South and north margins
-     - 6 um rounded to the track pitch
-     - 5.952
+     - 8 um rounded to the track pitch
+     - 8.064
    * - Tile pitch
      - tile height + 6 um, rounded up to the track pitch
-     - 67.200
+     - 69.312
    * - Channel between tiles
      - tile pitch - tile height
-     - 6.180
+     - 6.132
    * - Always-on strip
-     - fixed
-     - 20.000
+     - from the wires that pass its middle, see below
+     - 34.000
    * - Die width
      - west margin + tile width + strip
-     - 146.072
+     - 164.392
    * - Die height
      - 2 x end margin + 7 x tile pitch + tile height
-     - 543.324
+     - 564.492
 
-The floorplan run gives a die of 146.072 x 543.324 um (79,364 um2). Tile ``t``
-starts at y = 5.952 + 67.2 t um, so the middle of the die falls in the channel
-between tiles 3 and 4. The channels are 6.18 um, inside the 10 um limit. Rows
-stop 0.5 um short of each tile, which leaves about 5 um of rows in every
-channel and 3 um in the west margin. The channels carry the tiles' north pins
-to the strip and hold the repeaters of the buses that run over the tile
-column.
+The die is 164.392 x 564.492 um (92,798 um2). Tile ``t`` starts at
+y = 8.064 + 69.312 t um, so the middle of the die falls in the channel between
+tiles 3 and 4. The channels are 6.13 um, inside the 10 um limit.
 
-The strip is 20 um wide because of its wiring rather than its cells. Beside
-each tile, the half of the strip next to the tile holds that tile's east
-clamps and input gates, port skid, return register and arbiter, drain count,
-isolation register, tile reset register and ring station, as a placement
-group found by instance name. The outer half stays free for the bank logic at
-the middle and for port and repair buffers. The bus between each tile's area
-and the middle runs north and south on M7 over the tile column and on M5 in
-the strip. The longest path of the top is the grant of a bank arbiter at the
-middle back to the port skids of tiles 0 and 7, a round trip of about 540 um,
-which we estimate at 0.65 ns with repeaters.
+Rows and the core grid stop 1 um short of each tile, which leaves about 4 um of
+rows in every channel and 2.5 um in the west margin. The tiles' pins are then
+reached past the ends of the straps. In the channels and the end margins the
+rows start only 2 um west of the tiles' north pins. The channels carry those
+pins to the strip, and no other logic is placed over the tile column: cells
+that the placer had spread into the channels' west parts had their nets cross
+the tiles, where only M7 is free, and the first global route overflowed over
+the whole column (runs/lsu_top_routing.rst). The end margins are 8 um because
+the north one carries tile 7's north pins to the strip beside the top's ring
+and scan pins, and overflowed at 6 um.
+
+The strip's width is set by its wiring rather than its cells. A global route of
+a 26 um strip counted 1,090 wires across its middle on M3, M5 and M7: the
+request heads of the four tiles on each side, the four response heads that
+every tile's return arbiter reads, their repeaters and the local nets. After
+the routing adjustments (0.3 on M2 to M6, 0.1 on M7) and the straps, those
+layers give about 46 tracks per um, so 34 um keeps the middle at 70% of its
+tracks. Beside each tile, a 9 um placement group next to the tile holds that
+tile's east clamps and input gates, port skid, return register and arbiter,
+drain count, isolation register, tile reset register and ring station, found
+by instance name. The rest of the strip is free for the bank logic at the
+middle and for port and repair buffers. The longest path of the top is the
+grant of a bank arbiter at the middle back to the port skids of tiles 0 and 7,
+a round trip of about 560 um.
 
 .. list-table:: Top pins
    :header-rows: 1

@@ -17,6 +17,31 @@ proc violation_nets {drc_report} {
   return [lsort -unique $names]
 }
 
+# An incremental route can stop on a pin of a net that it did not touch
+# (DRT-1231). That net loses its wires as well, and the route starts again.
+proc route_again {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    set log ""
+    if {![catch {tee -variable log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]} {
+      return
+    }
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [set net [[$inst findITerm $pin_name] getNet]] eq "NULL"} {
+      error $message
+    }
+    puts "net [$net getName] routed again for $inst_name/$pin_name"
+    odb::dbWire_destroy [$net getWire]
+  }
+  error "detailed_route still stopped on pins without access after $attempt attempts"
+}
+
 proc repair_routing {drc_report violations rounds} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
@@ -35,7 +60,7 @@ proc repair_routing {drc_report violations rounds} {
       odb::dbWire_destroy [$net getWire]
     }
     puts "repair round $round: [llength $nets] nets routed again"
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    route_again $drc_report
     set violations [detailed_route_num_drvs]
   }
   return $violations
