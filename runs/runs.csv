@@ -26,3 +26,6 @@ lsu_tile_outline_118,lsu_tile,3_place,11.6,0.0,,,,3930,b5f43c2,allowance 1.18: d
 lsu_tile_outline_118,lsu_tile,4_cts,10.7,0.0,9.9,,,,b5f43c2,4293 hold buffers
 lsu_tile_outline_118,lsu_tile,5_1_global_route,1.0,0.0,11.5,0,,,b5f43c2,hold margin 15 ps; before repair -54.2/-4821.1
 lsu_tile_outline_118,lsu_tile,6_final,15.7,0.0,9.3,0,0,4660,b5f43c2,detailed route 47 min on 8 threads with 0 violations; 31145 cells; utilization 59.9% against 58%
+lsu_top_pin_access,lsu_top,5_2_top_detailed_route (stopped),,,,0,,,2a74e88+changes,core grid and rows 1 um clear of the tiles and M5 windows at the pins: still DRT-0073 on u_tile_0/cfg_load
+lsu_top_pin_access_probe,lsu_top,pin_access probe,,,,,,,2f76bfd+changes,tile master swapped on the global-route database: windows of 2 pitches on the pin layer and 3 on the layer above give access to every tile pin
+lsu_tile_outline_123,lsu_tile,5_2_detailed_route (stopped),,,,0,9,,2a74e88,allowance 1.23: die 129.06 x 64.53 um; 9 Rect Only markers on M5 at stat_merged[29] rst_n core_clk; repair of those nets stopped on DRT-1231 then DRT-0206; outline not kept
