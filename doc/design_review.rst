@@ -123,8 +123,9 @@ First review of the plan
        buffers.
      - medium
      - Size the outline from the synthesized area with scan flops and taps,
-       with a 10% allowance for the tree and repair, so that the routed tile
-       is near 58%. At depth 24 this gives 122.04 x 61.02 um.
+       with an allowance for the tree and repair taken from the routed tiles.
+       At 10% the tile routed at 62.3% and at 18% (126.36 x 63.18 um) at
+       59.9%, still a miss (signoff/pending, runs/lsu_tile_outline.rst).
      - ``scripts/check_lsu_tile_floorplan.tcl`` in ``make ci`` on the placed
        tile, with its fault ``tests/faults/misplace_tile_pin.tcl``,
        utilization of the routed tile
@@ -196,7 +197,8 @@ Faults found later
 ==================
 
 These came up while the ports, encodings and handshakes were fixed in detail
-after the second review.
+after the second review, and, from row 23 on, in the first layout runs of both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +261,22 @@ after the second review.
        reset, because the port skid in the top loads its head only on a
        transfer, so ``bank_req_*`` stay known.
      - ``make reset-x-sim``, ``make powerdown-sim``
+   * - 23
+     - The plan's 20 um strip carries about 1,090 wires past its middle on
+       M3, M5 and M7, and the channels' rows let the placer put strip logic
+       far west over the tile column, whose nets then cross the tiles. The
+       first global route overflowed by 49,448.
+     - high
+     - A 34 um strip, and rows in the channels and end margins only beside
+       the tiles' north pins.
+     - top global route with no overflow (runs/lsu_top_routing.rst)
+   * - 24
+     - The tile's views put its registers' mean arrival at 194 ps at SS
+       where its extracted SPEF gives 269 ps, because the views were timed
+       without the clock port net's parasitics. The top's tree, balanced on
+       them, clocked the tiles about 110 ps after its own registers, and
+       flat timing failed hold at the crossings.
+     - high
+     - The abstract step reads back its written SPEF, and the top balances on
+       the middle of the views' clock tree paths.
+     - ``make clock-report`` and ``make flat-timing`` on the final netlists
