@@ -29,3 +29,6 @@ lsu_tile_outline_118,lsu_tile,6_final,15.7,0.0,9.3,0,0,4660,b5f43c2,detailed rou
 lsu_top_pin_access,lsu_top,5_2_top_detailed_route (stopped),,,,0,,,2a74e88+changes,core grid and rows 1 um clear of the tiles and M5 windows at the pins: still DRT-0073 on u_tile_0/cfg_load
 lsu_top_pin_access_probe,lsu_top,pin_access probe,,,,,,,2f76bfd+changes,tile master swapped on the global-route database: windows of 2 pitches on the pin layer and 3 on the layer above give access to every tile pin
 lsu_tile_outline_123,lsu_tile,5_2_detailed_route (stopped),,,,0,9,,2a74e88,allowance 1.23: die 129.06 x 64.53 um; 9 Rect Only markers on M5 at stat_merged[29] rst_n core_clk; repair of those nets stopped on DRT-1231 then DRT-0206; outline not kept
+lsu_tile_outline_118,lsu_tile,6_final signoff --record,15.7,0.0,9.3,0,0,4630,1c471de,SIGNOFF PASS 27 checks; IR 0.19% VDD and 0.20% VSS; mutants and coverage pass; utilization 59.9% (own figure)
+lsu_top_final,lsu_top,4_top_cts,13.2,0.0,10.3,,,,1c471de,tiles balanced on the new views: registers -9.0 to +23.8 ps off the top's mean at SS and +20.9 to +41.1 ps at FF
+lsu_top_final,lsu_top,5_1_top_global_route,2.7,0.0,3.4,0,,,1c471de,no overflow; before repair -16.2/-175.4 and hold -24.6
