@@ -56,11 +56,12 @@ Targets and results
    * - Core clock
      - 1.25 ns at SS, 0.63 V, 100 C
      - timing, both levels, every mode
-     - from the first routed run
+     - tile: setup +15.7 ps at SS, hold +9.3 ps at FF (tile sign-off run).
+       Top: +2.7 ps after repair at global route, not yet detail-routed
    * - Ring and shift clocks
      - 10 ns, asynchronous to ``core_clk``
      - timing
-     - from the first routed run
+     - tile shift mode met in the tile sign-off run; top not yet routed
    * - Request latency
      - at most 5 cycles (planned 4)
      - top bench, latency run
@@ -80,20 +81,20 @@ Targets and results
    * - Tile utilization
      - 58%
      - routed tile
-     - 54.0% after placement (tile placement run). Routed: from the first
-       routed run
+     - 59.9% routed (lsu_tile_outline_118 run), a miss
    * - SLVT share
      - at most 28% of cells, each level
      - final stage report of each level
-     - from the first routed run
+     - tile 0.1%, top 0.0% after its clock trees
    * - Static IR drop
      - 0.6% tile, 1.8% top, at workload power
      - ir check, both levels
-     - from the first routed run
+     - tile 0.20% (tile sign-off run); top not yet run
    * - Cells
      - 26,000 per tile, 16,000 in the top
      - cell count at each synthesis
-     - tile 22,388 (window_depth_sizing run). Top: from the first synthesis
+     - tile 22,452 synthesized and 31,145 routed; top 18,671 synthesized and
+       23,270 placed
 
 The tile
 ========
@@ -1146,6 +1147,34 @@ they go where timing falls short, which we expect in the allocation loop, the
 east-edge paths of the tile and the top's clamps and port buffers. The final
 stage of each level reports the share.
 
+RTL freeze
+==========
+
+The RTL is frozen as of commit 2ee1451, the last change to rtl/ (the bank and
+response skids load a free entry every cycle). From here on an RTL change needs
+a reason from a report, a review finding or a failing test, and CI runs
+coverage at both levels beside the bench and the mutants.
+
+.. list-table:: Outlines at freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core area (um2)
+   * - ``lsu_tile``
+     - 126.36 x 63.18
+     - 125.28 x 62.10
+     - 7,780
+   * - ``lsu_top``
+     - 164.392 x 564.492
+     - 163.312 x 563.412
+     - 92,011
+
+The tile's outline routes at 59.9%, not at the specification's 58%. An outline
+sized for 58% (129.06 x 64.53 um) did not route clean, as the tile outline
+section explains, so this target stays open.
+
 Verification
 ============
 
@@ -1227,6 +1256,11 @@ specification by someone other than the RTL's author. Each run is selected by
    * - ``test=ring``
      - register access, unknown registers and stations, read-only registers,
        back-to-back flits, and the error flag read through a fetch
+   * - ``test=counters``
+     - tiles 0 to 3 stream misses and tiles 4 to 7 loads that join, until
+       the counts pass 2^19; every tile's counters are fetched through the
+       ring just below and just above 2^19 and checked bit for bit against
+       the model (544,289 cycles)
 
 Protocol models
 ---------------

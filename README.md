@@ -8,53 +8,55 @@ in a 16-entry miss table, and return the loaded values in token order. The top,
 `lsu_top`, holds the crossbar to four cache bank ports, the isolation clamps and a
 register ring on its own clock, all on the always-on rail `VDD`.
 
-![Routed lsu_tile, 122.04 x 61.02 um](runs/lsu_tile_routed.png)
+![Routed lsu_tile, 126.36 x 63.18 um](runs/lsu_tile_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the
-hand-off in `doc/integration.rst`.
+hand-off in `doc/integration.rst`. The RTL is frozen as of commit 2ee1451.
 
 ## Status
 
-`lsu_tile` is routed to GDS and its whole sign-off run ends SIGNOFF PASS, but its
-routed utilization (62.3%) is above the specification's 58%. `lsu_top` is placed
-and has both clock trees on the routed tile's views with setup met at SS, but is
-not routed: global routing does not converge. The power-down simulation passes
-on the routed tile and the placed top. The tile's sign-off is that of commit
-7024cda; two later changes (the skids' load rule, whose logic in the tile is
-unchanged, and chains that end on a reset register) take effect at its next
-rebuild. The design as a whole is not signed off, and the RTL is not frozen.
+`lsu_tile` is routed to GDS and its whole sign-off run ends SIGNOFF PASS
+(commit f47a4b6), but it routes at 59.9% utilization against the
+specification's 58%. `lsu_top` is placed on the routed tile's views, has both
+clock trees with the tiles balanced to the top's registers, and routes
+globally with no overflow and setup met, but its detailed route does not
+converge (about 4,100 violations after 18 iterations), so the top has no GDS
+and no sign-off run yet. The design as a whole is not signed off.
 
 ## Targets against results
 
 Figures come from the run named, on the commit given. "signoff lsu_tile" is the
-whole `signoff run signoff/lsu_tile.toml`; "bench" is `signoff run --only
-lock,design,bench` of the level; the top's layout figures are from the flow's own
-reports of the runs named (`runs/runs.csv`).
+whole `signoff run signoff/lsu_tile.toml --record` of the routed tile
+(`runs/signoff.csv`); "bench" is `signoff run --only lock,design,bench` of the
+level; the top's layout figures are from the flow's own reports of the runs
+named (`runs/runs.csv`). Figures of the top rest on the tile's Liberty and LEF
+views and on estimated parasitics, so they are estimates.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, tile | 1.25 ns, setup and hold met | setup +13.0 ps, hold +4.9 ps (FF), all modes and corners | signoff lsu_tile | 7024cda |
-| Core clock at SS, top | 1.25 ns | +9.8 ps placed, +19.9 ps after the trees (hold +6.4 ps); not routed | lsu_top_skid_load_free | 2ee1451 |
-| Tile outline | 2:1 rectangle | 122.04 x 61.02 um | signoff lsu_tile | 7024cda |
-| Tile utilization | 58% | 62.3% routed (miss) | signoff lsu_tile | 7024cda |
-| Tile routing layers | M1 to M6 | signals on M2 to M6, supply pins on M6 | signoff lsu_tile | 7024cda |
-| Tile IR drop share | 0.6% | 0.33% | signoff lsu_tile | 7024cda |
-| Top IR drop share | 1.8% | not run | | |
-| Tile cells | about 26,000 | 22,396 synthesized (depth 24, the largest allowed), 29,264 placed | signoff lsu_tile | 7024cda |
-| Top cells | about 16,000 | 18,671 synthesized, 23,916 placed | lsu_top_skid_load_free | 2ee1451 |
-| Array cells placed | about 224,000 | 258,028 (8 x 29,264 + 23,916), from the two levels' runs | lsu_top_skid_load_free | 2ee1451 |
-| SLVT share | at most 28% | tile 0.2%, top 0.1% | flow reports | 2ee1451 |
-| Channels between tiles | at most 10 um | 6.18 um | lsu_top floorplan | 6e0be72 |
+| Core clock at SS, tile | 1.25 ns, setup and hold met | setup +15.7 ps (SS), hold +9.3 ps (FF), all modes and corners | signoff lsu_tile | f47a4b6 |
+| Core clock at SS, top | 1.25 ns | +13.2 ps after the trees, +2.7 ps after repair at global route (hold +3.4 ps); not detail-routed | lsu_top_final | 1c471de |
+| Tile outline | 2:1 rectangle | 126.36 x 63.18 um | signoff lsu_tile | f47a4b6 |
+| Tile utilization | 58% | 59.9% routed (miss) | lsu_tile_outline_118 | b5f43c2 |
+| Tile routing layers | M1 to M6 | signals on M2 to M6, supply pins on M6 | signoff lsu_tile | f47a4b6 |
+| Tile IR drop share | 0.6% | 0.20% (VSS), 0.19% (VDD) | signoff lsu_tile | f47a4b6 |
+| Top IR drop share | 1.8% | not run (no routed top) | | |
+| Tile cells | about 26,000 | 22,452 synthesized (depth 24, the largest allowed), 31,145 placed | signoff lsu_tile | f47a4b6 |
+| Top cells | about 16,000 | 18,671 synthesized, 23,270 placed | lsu_top_final | 1c471de |
+| Array cells placed | about 224,000 | 272,430 (8 x 31,145 + 23,270), from the two levels' runs | lsu_top_final | 1c471de |
+| SLVT share | at most 28% | tile 0.1%, top 0.0% | flow reports | 1c471de |
+| Channels between tiles | at most 10 um | 6.13 um | lsu_top floorplan | 1c471de |
+| Top outline | tiles in one column, strip to the east | 164.392 x 564.492 um, strip 34 um | lsu_top floorplan | 1c471de |
 | Request latency | at most 5 cycles | 4 | bench lsu_top | 50ce7d5 |
 | Response latency | at most 6 cycles | 4 | bench lsu_top | 50ce7d5 |
-| Tile issue rate, four channels | at least 950 per kcycle | 1000 | bench lsu_tile | 50ce7d5 |
-| One tile streaming alone | at least 950 per kcycle | 1000 | bench lsu_top | 50ce7d5 |
-| Two tiles on each bank | at least 3,800 per kcycle | 4000 | bench lsu_top | 50ce7d5 |
-| Power-down simulation | no unknown output, traffic resumes | pass on the routed tile and the placed top, not yet on a routed top | powerdown-sim | 20af4a6 |
-| Scan shift, all 37 chains at once | every chain shifts through the clamps | pass on the routed tile and the placed top, lengths as the flow reports | scan-shift-sim-top | 20af4a6 |
-| Coverage and mutants, tile | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_tile | 7024cda |
-| Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100%; 29 of 30, 20 of 20 | signoff --only coverage,mutants | 50ce7d5 |
+| Tile issue rate, four channels | at least 950 per kcycle | 1000 | signoff lsu_tile | f47a4b6 |
+| One tile streaming alone | at least 950 per kcycle | 1000 | bench lsu_top | b2c4938 |
+| Two tiles on each bank | at least 3,800 per kcycle | 4000 | bench lsu_top | b2c4938 |
+| Power-down simulation | no unknown output, traffic resumes | POWERDOWN_RESULT | powerdown-sim | POWERDOWN_COMMIT |
+| Scan shift, tile chains | every chain shifts | pass on the routed tile's netlist | scan-shift-sim | 1c471de |
+| Coverage and mutants, tile | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_tile | f47a4b6 |
+| Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff --only coverage,mutants | b2c4938 |
 
 ## Building
 
