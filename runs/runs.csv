@@ -32,3 +32,5 @@ lsu_tile_outline_123,lsu_tile,5_2_detailed_route (stopped),,,,0,9,,2a74e88,allow
 lsu_tile_outline_118,lsu_tile,6_final signoff --record,15.7,0.0,9.3,0,0,4630,1c471de,SIGNOFF PASS 27 checks; IR 0.19% VDD and 0.20% VSS; mutants and coverage pass; utilization 59.9% (own figure)
 lsu_top_final,lsu_top,4_top_cts,13.2,0.0,10.3,,,,1c471de,tiles balanced on the new views: registers -9.0 to +23.8 ps off the top's mean at SS and +20.9 to +41.1 ps at FF
 lsu_top_final,lsu_top,5_1_top_global_route,2.7,0.0,3.4,0,,,1c471de,no overflow; before repair -16.2/-175.4 and hold -24.6
+lsu_top_final,lsu_top,5_2_top_detailed_route (stopped),,,,0,about 4100,,1c471de,every tile pin has an access point; violations 18499 after iteration 0 and 4092 to 4784 from the 10th to the 20th; stopped after 50 min
+lsu_top_final_flat_dev,lsu_top,flat timing (development),5.1,0.0,9.3,,,,d92f1e5,global-route database with parasitics estimated from placement; every mode passes at SS and FF; tiles -2.4 to +29.8 ps off the top's mean at SS

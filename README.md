@@ -43,8 +43,8 @@ views and on estimated parasitics, so they are estimates.
 | Tile IR drop share | 0.6% | 0.20% (VSS), 0.19% (VDD) | signoff lsu_tile | f47a4b6 |
 | Top IR drop share | 1.8% | not run (no routed top) | | |
 | Tile cells | about 26,000 | 22,452 synthesized (depth 24, the largest allowed), 31,145 placed | signoff lsu_tile | f47a4b6 |
-| Top cells | about 16,000 | 18,671 synthesized, 23,270 placed | lsu_top_final | 1c471de |
-| Array cells placed | about 224,000 | 272,430 (8 x 31,145 + 23,270), from the two levels' runs | lsu_top_final | 1c471de |
+| Top cells | about 16,000 | 18,671 synthesized, 23,270 placed, 29,039 after the trees and repair at global route | lsu_top_final | 1c471de |
+| Array cells placed | about 224,000 (an estimate) | 278,199 (8 x 31,145 + 29,039), +24%, by `make check-targets` | lsu_top_final | 1c471de |
 | SLVT share | at most 28% | tile 0.1%, top 0.0% | flow reports | 1c471de |
 | Channels between tiles | at most 10 um | 6.13 um | lsu_top floorplan | 1c471de |
 | Top outline | tiles in one column, strip to the east | 164.392 x 564.492 um, strip 34 um | lsu_top floorplan | 1c471de |
@@ -53,7 +53,7 @@ views and on estimated parasitics, so they are estimates.
 | Tile issue rate, four channels | at least 950 per kcycle | 1000 | signoff lsu_tile | f47a4b6 |
 | One tile streaming alone | at least 950 per kcycle | 1000 | bench lsu_top | b2c4938 |
 | Two tiles on each bank | at least 3,800 per kcycle | 4000 | bench lsu_top | b2c4938 |
-| Power-down simulation | no unknown output, traffic resumes | POWERDOWN_RESULT | powerdown-sim | POWERDOWN_COMMIT |
+| Power-down simulation | no unknown output, traffic resumes | pass on the routed tile's netlist and the top's netlist after global routing (no routed top yet) | powerdown-sim | d92f1e5 |
 | Scan shift, tile chains | every chain shifts | pass on the routed tile's netlist | scan-shift-sim | 1c471de |
 | Coverage and mutants, tile | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_tile | f47a4b6 |
 | Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff --only coverage,mutants | b2c4938 |
@@ -80,10 +80,18 @@ never committed.
 
 The open items stand in `signoff/pending` with their figures:
 
-- The routed tile is at 62.3% against 58%. Most of the growth is 3,789 hold
-  buffers on scan links that are stitched by location alone.
-- The top does not route. Global routing of the clock-tree database leaves
-  49,448 overflows, nearly all vertical over the tile column in the middle third,
-  where the buses between the strip and the bank logic need more than M7 gives.
-- No hand-off target (`make signoff`, the top's views) exists yet, and the top's
-  sign-off, IR drop and power-down simulation on final netlists have not run.
+- The routed tile is at 59.9% against 58%. Three outlines were tried
+  (`runs/lsu_tile_outline.rst`); most of the growth is hold buffers on scan
+  links that are stitched by location alone, and ordering the chains along
+  the clock tree's leaves is the next step.
+- The top's detailed route does not converge. Global routing is clean on a
+  34 um strip (`runs/lsu_top_routing.rst`), and every tile pin has an access
+  point, but about 4,100 violations remain after 18 iterations. The top
+  therefore has no fill, GDS, extracted timing, sign-off run, IR drop or views
+  yet, and `make signoff` stops at its final stage.
+- Flat timing (`make flat-timing`) and the clock report need the top's SPEF.
+  A development run on the global-route database with estimated parasitics put
+  each tile's registers within -2.4 to +29.8 ps of the top's at SS and +17.6
+  to +37.7 ps at FF. The specification gives no tolerance for that offset yet.
+- `make check-targets` fails on the tile's utilization and on the missing top
+  IR results; its other items pass.
