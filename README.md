@@ -63,17 +63,20 @@ views and on estimated parasitics, so they are estimates.
 Tools: Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog,
 rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
-never committed.
+never committed. `make ci` last passed in a fresh clone with an empty HOME on
+commit d92f1e5, in under 20 minutes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench and mutants of both levels by `signoff`, the tile through placement with its abstract, the top's synthesis, early constraint checks of both levels, and the floorplan check with its fault |
+| `make ci` | the test command: design, bench, mutants and coverage of both levels by `signoff`, the tile through placement with its abstract, the top's synthesis, early constraint checks of both levels, and the floorplan check with its fault |
 | `make tile-final`, `make tile-abstract ABSTRACT_SOURCE=6_final` | the tile to GDS and its LEF and Liberty for SS, TT and FF |
-| `make top-top_cts TOP_BUILD=build/lsu_top` | the top through its clock trees |
+| `make top-top_final TOP_BUILD=build/lsu_top` | the top through routing, fill and GDS (its detailed route does not converge yet) |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the constraints of every mode and the UPF of each level, from its final database, in `build/handoff/lsu_tile` and `build/handoff/lsu_top` |
 | `signoff run signoff/lsu_tile.toml` | the tile's whole sign-off |
 | `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step (hours, outside CI) |
 | `make powerdown-sim reset-x-sim scan-shift-sim sim-selftest upf-check` | the project's own gate-level checks, each seen to fail on a broken input |
+| `make flat-timing clock-report` | flat timing of both levels in every mode at SS and FF, and clock arrivals at every register; `make flat-timing-fault` shows both failing on broken inputs |
+| `make check-targets` | the specification's targets that `signoff` does not measure; `make check-targets-fault` shows it failing |
 | `make -C model` | the two Murphi models |
 
 ## Open items
