@@ -54,7 +54,7 @@ views and on estimated parasitics, so they are estimates.
 | One tile streaming alone | at least 950 per kcycle | 1000 | bench lsu_top | b2c4938 |
 | Two tiles on each bank | at least 3,800 per kcycle | 4000 | bench lsu_top | b2c4938 |
 | Power-down simulation | no unknown output, traffic resumes | pass on the routed tile's netlist and the top's netlist after global routing (no routed top yet) | powerdown-sim | d92f1e5 |
-| Scan shift, tile chains | every chain shifts | pass on the routed tile's netlist | scan-shift-sim | 1c471de |
+| Scan shift, every chain of both levels at once | every chain shifts through the clamps | pass on the routed tile's netlist with the top's netlist after global routing | scan-shift-sim-top | 8dca5d2 |
 | Coverage and mutants, tile | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_tile | f47a4b6 |
 | Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff --only coverage,mutants | b2c4938 |
 
