@@ -64,8 +64,31 @@ Every tile pin now has an access point (runs/lsu_top_routing.rst), and the
 router ran. Its violations fell from 18,499 after the first iteration to
 about 4,100 by the tenth and then stayed between 4,092 and 4,784 up to the
 twentieth, where the run was stopped, about 50 minutes in. No DRC report is
-written before the last iteration, so the kind of the remaining violations
-comes from a separate run of the first iteration alone (below).
+written before the last iteration, so the kind of the violations comes from a
+separate run of the same database stopped after two iterations (3 threads,
+52 minutes), which left 6,383::
+
+    Metal Spacing            4,747   (M4 3,267, M5 1,226, M3 213)
+    Lef58EolKeepOut            714   (M2 606)
+    Lef58CutSpacingTable       464   (V4 419)
+    Short                      189
+    Lef58SpacingEndOfLine      166
+
+4,926 of them lie at the tiles' east and west edges, and most name the tile
+instance itself, for example::
+
+    Metal Spacing
+        srcs: inst:u_tile_0 net:u_isolation_0.tile_out_valid\[0\]
+        bbox = (130.2130, 8.9720) - (130.3920, 9.0240) on Layer M4
+
+So the remaining violations are between the top's wires and the tile's edge
+pins and the slivers of obstruction left between the pin windows. On the east
+edge an M4 pin comes every 0.458 um, with an M6 pin between, and a window of
+two M4 pitches and three M5 pitches around each pin leaves strips of
+obstruction narrower than a wire between neighbours. The next attempt is to
+open one band along each pin edge on the pin layers and the layer above,
+keeping the tile's own wires out of that band by a routing blockage in the
+tile, so that the top sees no slivers; that needs a tile rebuild.
 
 Not run or not checked
 ----------------------
