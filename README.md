@@ -89,7 +89,9 @@ The open items stand in `signoff/pending` with their figures:
   the clock tree's leaves is the next step.
 - The top's detailed route does not converge. Global routing is clean on a
   34 um strip (`runs/lsu_top_routing.rst`), and every tile pin has an access
-  point, but about 4,100 violations remain after 18 iterations. The top
+  point, but about 4,100 violations remain after 18 iterations, nearly all
+  spacing between the top's wires and the tiles' edge pins and the slivers of
+  obstruction between the pin windows (`runs/lsu_top_final_pass.rst`). The top
   therefore has no fill, GDS, extracted timing, sign-off run, IR drop or views
   yet, and `make signoff` stops at its final stage.
 - Flat timing (`make flat-timing`) and the clock report need the top's SPEF.
