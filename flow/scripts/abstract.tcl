@@ -67,5 +67,5 @@ write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $bui
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$::env(TOP).lef
   source [file dirname [info script]]/pin_windows.tcl
-  open_pin_windows $build/abstract/$::env(TOP).lef
+  open_pin_bands $build/abstract/$::env(TOP).lef
 }

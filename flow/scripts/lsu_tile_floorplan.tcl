@@ -118,6 +118,23 @@ set north [concat [ports stat_issued* stat_merged* stat_error stat_ack stat_req 
 set north_step 0.192
 place_edge $north north [expr {$die_width - 1.0 - $north_step * ([llength $north] - 1)}] [expr {$die_width - 1.0}] {M5}
 
+# Pin bands: the strip between the die's edge and the core along each pinned
+# edge is kept free of the tile's own wires on the layer above the pins (M6
+# over the north pins, M5 beside the east and west pins; M7 is not the
+# tile's). The abstract shows the top these bands as they are, so the top
+# reaches every pin by a via from above without meeting the tile's wires.
+# The tile still reaches its pins along the pin layer or from below.
+set tech [$db getTech]
+proc band_block {layer x0 y0 x1 y1} {
+  global block dbu tech
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+band_block M6 0 [expr {$die_height - $margin}] $die_width $die_height
+foreach x0 [list 0 [expr {$die_width - $margin}]] {
+  band_block M5 $x0 0 [expr {$x0 + $margin}] $die_height
+}
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {
