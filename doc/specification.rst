@@ -1019,6 +1019,14 @@ Liberty at the slow corner, so that the port registers on both sides see one
 mean arrival. ``ring_clk`` reaches only the stations and the ring-side
 synchronizers, along the strip.
 
+Clock offset between the levels: at SS, each tile's registers' mean
+``core_clk`` arrival lies within 30 ps of the mean over the top's own
+registers, the figure within which sign-off holds registers on port paths in
+this kit. At FF the tree's cells and wires scale apart, so the offset there
+is reported but not bounded; the crossings at FF are held by flat timing in
+every mode. Both are measured on the final netlists and extracted parasitics
+of both levels (``make clock-report``).
+
 Timing budgets
 ==============
 

@@ -61,12 +61,16 @@ proc line {text} {
   puts $::report $text
   puts $text
 }
+# The specification's clock plan holds each tile's mean within 30 ps of the
+# top's at SS.
+set offset_limit 30.0
+set offset_misses {}
 set columns "%-10s %-10s %9s %8s %8s %8s %8s %8s %8s %9s"
 
 line "Clock arrivals at $corner in ps[expr {$development ? ", development run" : ""}]"
 line "For a tile, \"pin\" is the arrival at the cells that its clock pin drives,"
 line "\"insertion\" its registers' mean less that, and \"to top\" its mean less the top's."
-line "The specification gives no tolerance for a tile's mean against the top's."
+line "The specification bounds \"to top\" at SS within [format %.0f $offset_limit] ps for core_clk; at FF it is reported only."
 
 foreach clock {core_clk ring_clk} {
   if {![info exists members($clock,top)]} {
@@ -92,7 +96,11 @@ foreach clock {core_clk ring_clk} {
         fail "$place/$clock drives no cell"
       }
       set pin_arrival [mean [lmap load $loads {arrival $load $clock}]]
-      lappend fields [format %+.1f [expr {[mean $values] - $top_mean}]] [format %.1f $pin_arrival] \
+      set offset [expr {[mean $values] - $top_mean}]
+      if {$corner eq "SS" && abs($offset) > $offset_limit} {
+        lappend offset_misses [format "%s %+.1f ps" $place $offset]
+      }
+      lappend fields [format %+.1f $offset] [format %.1f $pin_arrival] \
         [format %.1f [expr {[mean $values] - $pin_arrival}]]
     }
     line [format $columns {*}$fields]
@@ -104,3 +112,6 @@ if {$view_insertion ne ""} {
   line [format "The tile's view gives %.1f ps as its max_clock_tree_path on core_clk." $view_insertion]
 }
 close $report
+if {[llength $offset_misses]} {
+  fail "core_clk at $corner: tiles' mean arrival beyond $offset_limit ps of the top's: [join $offset_misses {, }]"
+}

@@ -89,10 +89,12 @@ clock-report: flat-netlists
 	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix flat-clock-,$(FLAT_CORNERS))
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  if [ "$$(cat $(FLAT_OUT)/clock_$$corner/status 2>/dev/null)" != 0 ] || [ ! -s $(FLAT_OUT)/clock_$$corner/clock_tree.txt ]; then \
-	    echo "FAIL clock arrivals at $$corner, see $(FLAT_OUT)/clock_$$corner/log.txt"; status=1; \
-	  else \
+	  if [ -s $(FLAT_OUT)/clock_$$corner/clock_tree.txt ]; then \
 	    cat $(FLAT_OUT)/clock_$$corner/clock_tree.txt; echo; \
+	  fi; \
+	  if [ "$$(cat $(FLAT_OUT)/clock_$$corner/status 2>/dev/null)" != 0 ] || [ ! -s $(FLAT_OUT)/clock_$$corner/clock_tree.txt ]; then \
+	    grep -h '^FAIL' $(FLAT_OUT)/clock_$$corner/log.txt 2>/dev/null; \
+	    echo "FAIL clock arrivals at $$corner, see $(FLAT_OUT)/clock_$$corner/log.txt"; status=1; \
 	  fi; \
 	done > $(FLAT_OUT)/clock_tree.txt; \
 	if [ $(FLAT_DEVELOPMENT) = 1 ]; then echo "FAIL development run, not a sign-off result" >> $(FLAT_OUT)/clock_tree.txt; status=1; fi; \
@@ -100,13 +102,13 @@ clock-report: flat-netlists
 
 # Faults
 # A netlist that is missing, a top SPEF estimated from placement outside a
-# development run, one tile copy without its SPEF, and a functional clock 20%
-# faster than the specification. Each must stop its script with its own
-# message.
+# development run, one tile copy without its SPEF, a functional clock 20%
+# faster than the specification, and one tile clocked 100 ps late. Each must
+# stop its script with its own message.
 FLAT_FAULT_OUT := $(FLAT_OUT)/fault
 FLAT_FAULT_COPIES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6
 
-.PHONY: flat-fault-copy flat-fault-clock
+.PHONY: flat-fault-copy flat-fault-clock flat-fault-offset
 
 flat-timing-fault: flat-netlists
 	@rm -rf $(FLAT_FAULT_OUT)
@@ -117,13 +119,17 @@ flat-timing-fault: flat-netlists
 	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/estimated FLAT_DEVELOPMENT=0 TOP_SPEF=$(FLAT_FAULT_OUT)/estimated.spef flat-session-func_SS
 	grep -q "^FAIL .*estimated.spef holds parasitics estimated from placement" $(FLAT_FAULT_OUT)/estimated/func_SS/log.txt
 	$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-fault-copy flat-fault-clock
+	$(MAKE) --no-print-directory flat-fault-offset
+	grep -q "^FAIL core_clk at SS: tiles' mean arrival beyond 30.0 ps of the top's: u_tile_3 +" $(FLAT_FAULT_OUT)/offset/clock_SS/log.txt
 	grep -q "^FAIL annotation: .* drivers with loads lack parasitics" $(FLAT_FAULT_OUT)/copy/clock_SS/log.txt
 	grep -q "u_tile_7/" $(FLAT_FAULT_OUT)/copy/clock_SS/log.txt
 	grep -q "^FAIL func SS: setup WNS -" $(FLAT_FAULT_OUT)/clock/func_SS/log.txt
-	@echo "flat-timing-fault: all four faults stopped their scripts"
+	@echo "flat-timing-fault: all five faults stopped their scripts"
 
 flat-fault-copy:
 	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/copy FLAT_SPEF_COPIES="$(FLAT_FAULT_COPIES)" flat-clock-SS
 
 flat-fault-clock:
 	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/clock FLAT_SDC_func=tests/faults/flat_func_fast_clock.sdc flat-session-func_SS
+flat-fault-offset:
+	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/offset FLAT_SDC_func=tests/faults/flat_func_late_tile_clock.sdc flat-clock-SS
