@@ -27,7 +27,7 @@ ci-early:
 	signoff run signoff/lsu_top.toml --early build/lsu_top/1_synth.v -j 4 --out $(CI_OUT)/top_early
 
 # The floorplan check must pass on the placed tile and fail on a copy with one
-# east pin moved to the west edge.
+# east pin moved to the west edge, and on one without its north pin band.
 ci-floorplan:
 	$(MAKE) tile-check_floorplan
 	DB=build/lsu_tile/3_place.odb OUTPUT_DB=$(CI_OUT)/misplaced_pin.odb \
@@ -37,3 +37,10 @@ ci-floorplan:
 	  echo "floorplan check passed a tile with a pin on the wrong edge"; exit 1; \
 	fi
 	grep "FAIL pin out_valid.* on the west edge" $(CI_OUT)/misplaced_pin.log
+	DB=build/lsu_tile/3_place.odb OUTPUT_DB=$(CI_OUT)/no_pin_band.odb \
+	  openroad -no_init -no_splash -exit tests/faults/drop_pin_band.tcl
+	if DB=$(CI_OUT)/no_pin_band.odb openroad -no_init -no_splash -exit \
+	     scripts/check_lsu_tile_floorplan.tcl > $(CI_OUT)/no_pin_band.log 2>&1; then \
+	  echo "floorplan check passed a tile without its north pin band"; exit 1; \
+	fi
+	grep "FAIL pin band obstruction M6 .* is missing" $(CI_OUT)/no_pin_band.log

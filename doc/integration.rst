@@ -15,67 +15,58 @@ receives.
 Hand-off views
 ==============
 
-The views are built from a checkout with the installed tools, by the commands
-below, into ``build/``, which is never committed.
+The views are built from a checkout with the installed tools into
+``build/``, which is never committed. ``make handoff`` writes each level's
+views from its final database into ``build/handoff/lsu_tile`` and
+``build/handoff/lsu_top``; ``make signoff`` rebuilds both levels first.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
-     - Built by
-     - File
-   * - GDS
-     - tile
-     - ``make tile-final``
-     - ``build/lsu_tile/6_final.gds``
-   * - GDS (tile GDS merged in)
-     - top
-     - ``make top-top_final``
-     - ``build/lsu_top/6_top_final.gds``
+     - Files in each level's folder
+     - Written by
+   * - GDS (the top's with the tile's GDS merged in)
+     - ``NAME.gds``
+     - the level's final stage (``make tile-final``, ``make top-top_final``)
    * - LEF
-     - tile
-     - ``make tile-abstract ABSTRACT_SOURCE=6_final``
-     - ``build/lsu_tile/abstract/lsu_tile.lef``
-   * - Liberty, SS, TT and FF corners
-     - tile
-     - ``make tile-abstract ABSTRACT_SOURCE=6_final``
-     - ``build/lsu_tile/abstract/lsu_tile_{ss,tt,ff}.lib``
-   * - LEF and Liberty
-     - top
-     - no make target yet
-     -
-   * - Synthesized netlist
-     - each
-     - ``make tile-synth``, ``make top-synth``
-     - ``build/lsu_tile/1_synth.v``, ``build/lsu_top/1_synth.v``
-   * - Final netlist and SPEF per corner
-     - each
-     - the sign-off run of the level (``signoff run signoff/NAME.toml``)
-     - ``layout/final.v`` and ``parasitics/CORNER.spef`` in that run's
-       output folder
-   * - SDC per mode
-     - tile
-     - kept in the repository
-     - ``constraints/lsu_tile_func.sdc``, ``constraints/lsu_tile_shift.sdc``
-   * - SDC per mode
-     - top
-     - kept in the repository
-     - ``constraints/lsu_top_func.sdc``, ``lsu_top_tiles_off.sdc`` and
-       ``lsu_top_shift.sdc``, each reading ``lsu_top_common.sdc``
+     - ``NAME.lef``
+     - the abstract step, from the routed database
+   * - Liberty at SS, TT and FF
+     - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - the abstract step, one session a corner, timed from the functional
+       constraints without driving cells and with the level's extracted
+       parasitics
+   * - Netlist, without fill and taps
+     - ``NAME.v``
+     - ``flow/scripts/netlist.tcl``
+   * - SPEF, from the final stage's extraction
+     - ``NAME.spef``
+     - the level's final stage
+   * - SDC of every mode
+     - ``lsu_tile_func.sdc``, ``lsu_tile_shift.sdc``; ``lsu_top_func.sdc``,
+       ``lsu_top_tiles_off.sdc``, ``lsu_top_shift.sdc`` and
+       ``lsu_top_common.sdc``, with ``sdc.tcl``
+     - copied from ``constraints/``
    * - UPF (IEEE 1801-2013)
-     - each
-     - kept in the repository, names checked by ``make upf-check``
-     - ``upf/lsu_tile.upf``, ``upf/lsu_top.upf``
+     - ``NAME.upf``
+     - copied from ``upf/``; names checked by ``make upf-check``
    * - Static IR maps of ``VDD``, ``VDD_TILE`` and ``VSS``
-     - each
-     - the ir check of the sign-off run, with the bumps from
+     - the sign-off run's output folder
+     - the ir check of ``signoff run signoff/NAME.toml``, with the bumps from
        ``make top-bumps``
-     - that run's output folder
    * - Power-down simulation
-     - both netlists
-     - ``make powerdown-sim``
      - ``build/sim/powerdown/powerdown.log``
+     - ``make powerdown-sim``
+
+The tile's LEF covers each routing layer that the tile uses with one
+obstruction, except in a band along each edge that carries pins, as deep as
+the margin between the die and the core (0.54 um). In that band, on the pin
+layer and the layer above (M4 to M7 on the east and west edges, M5 and M6 on
+the north edge), the LEF gives the tile's real wires and vias: those of a
+pin's net as part of that pin, the rest as obstructions. The tile keeps M6
+over its north band and M5 over its east and west bands free of its own
+wires, so every pin can be reached by a via from above.
 
 The SDC files take their port budgets from the mean clock arrival at the
 registers, through ``at_mean_arrival`` from the sign-off command's own SDC

@@ -30,8 +30,31 @@ if {$utilization > 58.0} {
 }
 
 # no keep-outs or macros are planned
-if {[llength [$block getBlockages]] || [llength [$block getObstructions]]} {
-  fail_item "the block has placement blockages or obstructions"
+# The only keep-outs are the routing obstructions of the pin bands: M6 over
+# the margin along the north edge and M5 over the margins along the east and
+# west edges, each from the die's edge to the core's.
+if {[llength [$block getBlockages]]} {
+  fail_item "the block has placement blockages"
+}
+set bands [list \
+  [list M6 [$die xMin] [$core yMax] [$die xMax] [$die yMax]] \
+  [list M5 [$die xMin] [$die yMin] [$core xMin] [$die yMax]] \
+  [list M5 [$core xMax] [$die yMin] [$die xMax] [$die yMax]]]
+set found {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  set key [list [expr {$layer eq "NULL" ? "none" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$key ni $bands} {
+    fail_item "obstruction $key is not one of the pin bands"
+  } else {
+    lappend found $key
+  }
+}
+foreach band $bands {
+  if {$band ni $found} {
+    fail_item "pin band obstruction $band is missing"
+  }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
