@@ -84,17 +84,25 @@ proc channel_ports {prefix channel} {
 }
 
 # Place the named pins in order along one edge, from start to end in um.
+# Each pin is 0.3 um long and as wide as its layer's wire (0.024 um on M4 and
+# M5, 0.032 um on M6), on a track, so that a wire that runs into it along the
+# track makes one rectangle with it. The layers are RECTONLY and keep a table
+# of widths: pins 0.032 um wide on M4 and M5 left "Rect Only" markers where a
+# wire met a pin end on.
 proc place_edge {names edge start end layers} {
   global die_width die_height
+  set tech [[ord::get_db] getTech]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step [expr {($end - $start) / max(1, [llength $names] - 1)}]
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
     set along [expr {$start + $index * $step}]
     switch $edge {
-      west  { set location [list 0 $along]; set size {0.3 0.032} }
-      east  { set location [list $die_width $along]; set size {0.3 0.032} }
-      north { set location [list $along $die_height]; set size {0.032 0.3} }
+      west  { set location [list 0 $along]; set size [list 0.3 $width] }
+      east  { set location [list $die_width $along]; set size [list 0.3 $width] }
+      north { set location [list $along $die_height]; set size [list $width 0.3] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
