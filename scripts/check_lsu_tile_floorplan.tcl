@@ -31,15 +31,29 @@ if {$utilization > 58.0} {
 
 # no keep-outs or macros are planned
 # The only keep-outs are the routing obstructions of the pin bands: M6 over
-# the margin along the north edge and M5 over the margins along the east and
-# west edges, each from the die's edge to the core's.
+# the margin along the north edge, from the die's edge to the core's, and M5
+# along the east and west edges, from the die's edge to one M5 pitch past the
+# pins' inner ends.
 if {[llength [$block getBlockages]]} {
   fail_item "the block has placement blockages"
 }
+set pin_depth 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] == [$die xMin]} {
+        set pin_depth [expr {max($pin_depth, [$box xMax] - [$die xMin])}]
+      } elseif {[$box xMax] == [$die xMax]} {
+        set pin_depth [expr {max($pin_depth, [$die xMax] - [$box xMin])}]
+      }
+    }
+  }
+}
+set side_clear [expr {$pin_depth + [[[[ord::get_db] getTech] findLayer M5] getPitch]}]
 set bands [list \
   [list M6 [$die xMin] [$core yMax] [$die xMax] [$die yMax]] \
-  [list M5 [$die xMin] [$die yMin] [$core xMin] [$die yMax]] \
-  [list M5 [$core xMax] [$die yMin] [$die xMax] [$die yMax]]]
+  [list M5 [$die xMin] [$die yMin] [expr {[$die xMin] + $side_clear}] [$die yMax]] \
+  [list M5 [expr {[$die xMax] - $side_clear}] [$die yMin] [$die xMax] [$die yMax]]]
 set found {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]

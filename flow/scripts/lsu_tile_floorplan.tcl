@@ -83,6 +83,8 @@ proc channel_ports {prefix channel} {
   return $names
 }
 
+set pin_length 0.3
+
 # Place the named pins in order along one edge, from start to end in um.
 # Each pin is 0.3 um long and as wide as its layer's wire (0.024 um on M4 and
 # M5, 0.032 um on M6), on a track, so that a wire that runs into it along the
@@ -100,9 +102,9 @@ proc place_edge {names edge start end layers} {
     set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
     set along [expr {$start + $index * $step}]
     switch $edge {
-      west  { set location [list 0 $along]; set size [list 0.3 $width] }
-      east  { set location [list $die_width $along]; set size [list 0.3 $width] }
-      north { set location [list $along $die_height]; set size [list $width 0.3] }
+      west  { set location [list 0 $along]; set size [list $::pin_length $width] }
+      east  { set location [list $die_width $along]; set size [list $::pin_length $width] }
+      north { set location [list $along $die_height]; set size [list $width $::pin_length] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
@@ -126,22 +128,24 @@ set north [concat [ports stat_issued* stat_merged* stat_error stat_ack stat_req 
 set north_step 0.192
 place_edge $north north [expr {$die_width - 1.0 - $north_step * ([llength $north] - 1)}] [expr {$die_width - 1.0}] {M5}
 
-# Pin bands: the strip between the die's edge and the core along each pinned
-# edge is kept free of the tile's own wires on the layer above the pins (M6
-# over the north pins, M5 beside the east and west pins; M7 is not the
-# tile's). The abstract shows the top these bands as they are, so the top
-# reaches every pin by a via from above without meeting the tile's wires.
-# The tile still reaches its pins along the pin layer or from below.
+# Pin bands: along each pinned edge the top is given room above the pins.
+# M6 is kept free of the tile's own wires over the north band (die edge to
+# core). Over the east and west pins M5 is kept free from the die's edge to
+# one M5 pitch past the pins' inner ends; the rest of the margin stays open
+# on M5, because about 46 of the M6 pins there face an M6 strap at the core's
+# edge and reach the core only by a via down to M5 between the two. (With M5
+# closed over the whole margin the tile's detailed route stalled at 33 to 35
+# violations.) The abstract shows the top these bands as they are.
 set tech [$db getTech]
+set side_clear [expr {$pin_length + double([[$tech findLayer M5] getPitch]) / $dbu}]
 proc band_block {layer x0 y0 x1 y1} {
   global block dbu tech
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 band_block M6 0 [expr {$die_height - $margin}] $die_width $die_height
-foreach x0 [list 0 [expr {$die_width - $margin}]] {
-  band_block M5 $x0 0 [expr {$x0 + $margin}] $die_height
-}
+band_block M5 0 0 $side_clear $die_height
+band_block M5 [expr {$die_width - $side_clear}] 0 $die_width $die_height
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
