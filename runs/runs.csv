@@ -9,7 +9,7 @@ lsu_tile_first_pass_b,lsu_tile,5_1_global_route,10.0,0.0,7.0,0,,4519,89c29b5+cha
 lsu_tile_first_pass_b,lsu_tile,5_2_detailed_route,,,,0,0,4519,89c29b5+changes,router violations 9660 after the first pass and 0 at the end; 62 min
 lsu_tile_first_pass_b,lsu_tile,6_final signoff,13.0,0.0,4.9,0,0,4493,89c29b5+changes,signoff FAIL: sdc (no [[timing.port]]) and record (no runs/signoff.csv row); 26 checks pass; utilization 62.3%
 lsu_tile_first_pass_c,lsu_tile,6_final signoff --record,13.0,0.0,4.9,0,0,4493,50ce7d5+changes,[[timing.port]] from the tile budgets; figures written to runs/signoff.csv; SIGNOFF PASS with record N/A
-lsu_tile_first_pass_d,lsu_tile,6_final signoff,13.0,0.0,4.9,0,0,4493,50ce7d5+changes,final stage reads SPEF per corner (its own report now +13.0 setup); SIGNOFF PASS, 28 checks pass
+lsu_tile_first_pass_d,lsu_tile,6_final signoff,13.0,0.0,4.9,0,0,4493,50ce7d5+changes,"final stage reads SPEF per corner (its own report now +13.0 setup); SIGNOFF PASS, 28 checks pass"
 lsu_top_real_views,lsu_top,3_top_place,-42.5,-2931.5,,,,,6e0be72,routed tile's views from build/lsu_tile/abstract (6_final); 23949 cells; 1.5% SLVT
 lsu_top_real_views,lsu_top,4_top_cts,-101.4,-13138.5,10.2,,,,6e0be72,all worst paths bank_rsp_valid into the response skids' data enables
 lsu_top_real_views,lsu_top,5_1 trial (5 congestion iterations),,,,49448,,,6e0be72,scratch global route with M7 unadjusted; M3 37881 M5 6525 M7 937; vertical overflow over the tile column between y 140 and 340
@@ -34,3 +34,10 @@ lsu_top_final,lsu_top,4_top_cts,13.2,0.0,10.3,,,,1c471de,tiles balanced on the n
 lsu_top_final,lsu_top,5_1_top_global_route,2.7,0.0,3.4,0,,,1c471de,no overflow; before repair -16.2/-175.4 and hold -24.6
 lsu_top_final,lsu_top,5_2_top_detailed_route (stopped),,,,0,about 4100,,1c471de,every tile pin has an access point; violations 18499 after iteration 0 and 4092 to 4784 from the 10th to the 20th; stopped after 50 min
 lsu_top_final_flat_dev,lsu_top,flat timing (development),5.1,0.0,9.3,,,,d92f1e5,global-route database with parasitics estimated from placement; every mode passes at SS and FF; tiles -2.4 to +29.8 ps off the top's mean at SS
+lsu_top_band_trial,lsu_top,5_2_top_detailed_route,,,,0,0,,a1b5e7a+changes,global-route database of lsu_top_final with a tile LEF edited to stand for the banded tile (layer above the pins emptied in the bands); violations 12556 1443 1189 26 5 3 3 0; 36 min on 6 threads; database not kept
+lsu_tile_bands_a,lsu_tile,5_1_global_route,5.5,0.0,11.6,0,,,a1b5e7a,M5 and M6 closed over the whole margin of the pinned edges; pins 0.032 um wide; before repair -48.5/-4066.5
+lsu_tile_bands_a,lsu_tile,5_2_detailed_route (stopped),,,,0,33,,a1b5e7a,violations 10342 1758 1278 58 39 33 and 33 up to iteration 16; stopped after about an hour
+lsu_tile_bands_b,lsu_tile,5_2_detailed_route (stopped),,,,0,35,,d4458fa,pins as wide as their layer's wire; same global route; violations 9236 1287 968 63 35 35; stopped; 46 east and west M6 pins face an M6 strap and need M5 in the margin
+lsu_tile_bands_c,lsu_tile,4_cts,10.7,0.0,9.9,,,,ac0e201,M5 closed only to 0.348 um from the east and west edges; 4293 hold buffers
+lsu_tile_bands_c,lsu_tile,5_1_global_route,1.8,0.0,11.5,0,,,ac0e201,before repair -54.2/-4841.8
+lsu_tile_bands_c,lsu_tile,6_final,12.5,0.0,9.3,0,0,4661,ac0e201,detailed route 44 min on 8 threads: 9452 1253 1049 21 2 2 0; 31155 cells; utilization 59.9% against 58%
