@@ -223,10 +223,11 @@ check_floorplan: $(BUILD)/3_place.odb
 #
 #   make top-bumps             bump plan of the top's grid as signoff sources
 #   make top-top_place         top through scan and detailed placement
-#   make top-top_final         top through clock trees, routing, fill and GDS
+#   make top-top_final         top through clock trees, routing, the timing ECO,
+#                              fill and GDS
 #   make top-top_picture       layout picture of the routed top in runs/
 ifeq ($(LEVEL),lsu_top)
-.PHONY: bumps top_scan top_global_place top_scan_stitch top_place top_cts top_global_route top_detailed_route top_final top_picture
+.PHONY: bumps top_scan top_global_place top_scan_stitch top_place top_cts top_global_route top_detailed_route top_eco top_final top_picture
 
 # bump plan, written into the top's signoff configuration as power sources
 bumps: $(BUILD)/2_4_bumps.toml
@@ -309,14 +310,24 @@ $(BUILD)/5_2_top_detailed_route.odb: $(BUILD)/5_2_top_detailed_route.hash
 	INPUT_DB=$(BUILD)/5_1_top_global_route.odb OUTPUT_DB=$@ \
 	  $(OPENROAD) flow/scripts/lsu_top_detailed_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_top_detailed_route.log
 
+# timing ECO on the extracted detailed route, a copy when nothing falls short
+top_eco: $(BUILD)/5_3_top_eco.odb
+
+$(BUILD)/5_3_top_eco.hash: $(BUILD)/5_2_top_detailed_route.odb FORCE
+	$(call stamp,$@,,$(BUILD)/5_2_top_detailed_route.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_eco.tcl flow/scripts/route_repair.tcl)
+
+$(BUILD)/5_3_top_eco.odb: $(BUILD)/5_3_top_eco.hash
+	INPUT_DB=$(BUILD)/5_2_top_detailed_route.odb OUTPUT_DB=$@ \
+	  $(OPENROAD) flow/scripts/lsu_top_eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_top_eco.log
+
 # fill, final database and DEF, extracted timing
 top_final: $(BUILD)/6_top_final.gds
 
-$(BUILD)/6_top_final.hash: $(BUILD)/5_2_top_detailed_route.odb FORCE
-	$(call stamp,$@,,$(BUILD)/5_2_top_detailed_route.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_final.tcl)
+$(BUILD)/6_top_final.hash: $(BUILD)/5_3_top_eco.odb FORCE
+	$(call stamp,$@,,$(BUILD)/5_3_top_eco.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_final.tcl)
 
 $(BUILD)/6_top_final.odb: $(BUILD)/6_top_final.hash
-	INPUT_DB=$(BUILD)/5_2_top_detailed_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/6_top_final.def \
+	INPUT_DB=$(BUILD)/5_3_top_eco.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/6_top_final.def \
 	  $(OPENROAD) flow/scripts/lsu_top_final.tcl 2>&1 | tee $(BUILD)/logs/6_top_final.log
 
 # GDS: the kit's cells and the routed tile merged with the DEF. The run-time

@@ -1,0 +1,118 @@
+# lsu_top timing ECO on the routed database: reads INPUT_DB and the tile's Liberty from TILE_ABSTRACT, writes OUTPUT_DB
+# The detailed route is timed on extracted parasitics. Where setup or hold
+# falls short of the margins below, repair runs on those parasitics, the
+# changed cells are legalized, the nets whose pins were added or moved lose
+# their wires, and only those are routed again. A database that meets the
+# margins is written unchanged.
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/route_repair.tcl
+
+set abstract [expr {[info exists ::env(TILE_ABSTRACT)] ? $::env(TILE_ABSTRACT) : "build/lsu_tile/abstract"}]
+foreach corner $corners {
+  read_liberty -corner $corner $abstract/lsu_tile_$corner.lib
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FLOW)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.3
+set_global_routing_layer_adjustment M7 0.1
+
+# Margins: a few ps in hand against sign-off's own extraction.
+set setup_margin 3
+set hold_margin 5
+
+proc extracted {name} {
+  global build platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_3_top_eco_$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_3_top_eco_$name.spef
+  }
+}
+
+proc slacks {} {
+  list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]
+}
+
+set report [open $build/reports/5_3_top_eco.txt w]
+extracted before
+lassign [slacks] setup hold
+puts $report "before"
+puts $report "wns_ps          [sta::format_time $setup 1]"
+puts $report "tns_ps          [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+puts $report "hold_ps         [sta::format_time $hold 1]"
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_before.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_before.txt
+
+if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin} {
+  puts $report "no repair: setup and hold meet their margins"
+  close $report
+  puts [read [open $build/reports/5_3_top_eco.txt]]
+  write_db $::env(OUTPUT_DB)
+  return
+}
+
+# Cells before the repair, by name: master and location
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $kit_dont_use]
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placed $build/reports/5_3_top_eco_legal.txt
+global_connect
+
+# Nets on a cell that is new, resized or moved lose their wires.
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $report "repair: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/5_3_top_eco_congestion.rpt
+check_supplies
+
+route_again $build/reports/5_3_top_eco_drc.rpt
+set violations [repair_routing $build/reports/5_3_top_eco_drc.rpt [detailed_route_num_drvs] 3]
+puts $report "violations      $violations"
+if {$violations > 0} {
+  close $report
+  write_db [file rootname $::env(OUTPUT_DB)]_violations.odb
+  fail "$violations routing violations left after the ECO, see $build/reports/5_3_top_eco_drc.rpt"
+}
+
+extracted after
+lassign [slacks] setup hold
+puts $report "after"
+puts $report "wns_ps          [sta::format_time $setup 1]"
+puts $report "tns_ps          [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+puts $report "hold_ps         [sta::format_time $hold 1]"
+close $report
+puts [read [open $build/reports/5_3_top_eco.txt]]
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_after.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_after.txt
+
+write_db $::env(OUTPUT_DB)
