@@ -11,8 +11,9 @@
 # the margin between the die and the core (the tile places no cell there), on
 # each pin layer and the layer above. Inside the band the abstract shows the
 # block's real shapes: its wires and vias on those layers, clipped to the
-# band, go into the pin's own port where they are on a pin's net and into the
-# obstructions otherwise, with the cuts between those layers. The router above
+# band grown 0.2 um inwards (under the obstruction), go into the pin's own
+# port where they are on a pin's net and into the obstructions otherwise,
+# with the cuts between those layers. The router above
 # then sees the exact metal beside each pin and the plain edge of the bloated
 # obstruction behind the band. The LEF is rewritten in place; the block must
 # be the routed one that the LEF was written from.
@@ -142,16 +143,31 @@ proc open_pin_bands {lef_path} {
     fail "no signal pin on the die's edge"
   }
 
-  # band rectangles by layer, metal and the cuts between band layers
+  # Band rectangles by layer, metal and the cuts between band layers. The
+  # block's shapes are taken from the band grown 0.2 um inwards, under the
+  # obstruction behind it: a wire cut off at the band's inner edge would show
+  # the router above a line end that the block does not have, and the top's
+  # route kept five end-of-line keep-out markers against such ends.
+  set reach [expr {round(0.2 * $dbu)}]
   set band_boxes [dict create]
+  set shape_boxes [dict create]
   dict for {edge band} $bands {
+    lassign [dict get $band box] x0 y0 x1 y1
+    switch $edge {
+      west  { set grown [list $x0 $y0 [expr {$x1 + $reach}] $y1] }
+      east  { set grown [list [expr {$x0 - $reach}] $y0 $x1 $y1] }
+      north { set grown [list $x0 [expr {$y0 - $reach}] $x1 $y1] }
+      south { set grown [list $x0 $y0 $x1 [expr {$y1 + $reach}]] }
+    }
     set layers [dict keys [dict get $band layers]]
     foreach name $layers {
       dict lappend band_boxes $name [dict get $band box]
+      dict lappend shape_boxes $name $grown
       set layer [$tech findLayer $name]
       set upper [$layer getUpperLayer]
       if {$upper ne "NULL" && [[$upper getUpperLayer] getName] in $layers} {
         dict lappend band_boxes [$upper getName] [dict get $band box]
+        dict lappend shape_boxes [$upper getName] $grown
       }
     }
   }
@@ -183,11 +199,11 @@ proc open_pin_bands {lef_path} {
     }
     foreach shape $shapes {
       set name [lindex $shape 0]
-      if {![dict exists $band_boxes $name]} {
+      if {![dict exists $shape_boxes $name]} {
         continue
       }
       set is_cut [expr {[[$tech findLayer $name] getType] eq "CUT"}]
-      foreach band [dict get $band_boxes $name] {
+      foreach band [dict get $shape_boxes $name] {
         set clipped [clip_box [lrange $shape 1 4] $band]
         if {$clipped eq {}} {
           continue

@@ -47,7 +47,10 @@ proc repair_routing {drc_report violations rounds} {
   for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
     set nets {}
     foreach name [violation_nets $drc_report] {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
