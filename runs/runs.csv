@@ -41,3 +41,10 @@ lsu_tile_bands_b,lsu_tile,5_2_detailed_route (stopped),,,,0,35,,d4458fa,pins as 
 lsu_tile_bands_c,lsu_tile,4_cts,10.7,0.0,9.9,,,,ac0e201,M5 closed only to 0.348 um from the east and west edges; 4293 hold buffers
 lsu_tile_bands_c,lsu_tile,5_1_global_route,1.8,0.0,11.5,0,,,ac0e201,before repair -54.2/-4841.8
 lsu_tile_bands_c,lsu_tile,6_final,12.5,0.0,9.3,0,0,4661,ac0e201,detailed route 44 min on 8 threads: 9452 1253 1049 21 2 2 0; 31155 cells; utilization 59.9% against 58%
+lsu_top_bands_a,lsu_top,5_1_top_global_route,9.8,0.0,-8.3,0,,,a6f8af3,before repair +21.6/0.0 and hold +3.4; hold misses from west input ports into tile 7 at FF
+lsu_top_bands_a,lsu_top,5_2_top_detailed_route (failed),,,,0,5,,a6f8af3,9483 then 1462 down to 5 Lef58EolKeepOut at the east band's inner edge (line ends cut by the abstract) from iteration 19 to 64; repair rounds found no net (escaped names)
+lsu_top_bands_b,lsu_top,4_top_cts,14.5,0.0,9.0,,,,44a0915,tiles +0.3 to +23.6 ps off the top's mean at SS and +23.7 to +41.6 ps at FF
+lsu_top_bands_b,lsu_top,5_1_top_global_route,15.9,0.0,0.6,0,,,44a0915,before repair -5.2/-61.5 and hold -11.2
+lsu_top_bands_b,lsu_top,5_2_top_detailed_route,,,,0,0,,44a0915,violations 9717 1691 1253 29 0; 18.5 min on 10 threads; first clean route of the top
+lsu_top_bands_b,lsu_top,5_3_top_eco (crashed),,,,,,,44a0915,18 buffers and 14 hold buffers inserted; reroute reported checkConnectivity breaks and OpenROAD ended with a segmentation fault; no database
+lsu_top_bands_b_final,lsu_top,6_top_final (outside make),8.5,0.0,-0.6,,,3916,44a0915+changes,final stage by its own command on the detailed route without the ECO; fillers of every Vt; 29057 cells; no GDS

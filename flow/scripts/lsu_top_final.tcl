@@ -6,8 +6,9 @@ foreach corner $corners {
   read_liberty -corner $corner $abstract/lsu_tile_$corner.lib
 }
 
-# Plain fill only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fill only, of every Vt that the rows hold (one Vt alone stops on
+# DPL-0050): decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_supplies
 check_placed $build/reports/6_top_final_legal.txt
