@@ -68,8 +68,8 @@ Tools: Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog,
 rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. `make ci` last passed in a fresh clone with an empty HOME on
-commit d92f1e5, in under 20 minutes; it has not been run since the pin bands
-changed the tile's floorplan, its check and its CI fault.
+commit 5211f55 (`.ci/run`, 12 minutes, "ci: 7 passed, 0 failed"), with the
+floorplan check passing on the banded tile and failing on both of its faults.
 
 | Command | What it does |
 |---|---|
