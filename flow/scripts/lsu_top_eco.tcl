@@ -1,9 +1,14 @@
 # lsu_top timing ECO on the routed database: reads INPUT_DB and the tile's Liberty from TILE_ABSTRACT, writes OUTPUT_DB
 # The detailed route is timed on extracted parasitics. Where setup or hold
-# falls short of the margins below, repair runs on those parasitics, the
-# changed cells are legalized, the nets whose pins were added or moved lose
-# their wires, and only those are routed again. A database that meets the
-# margins is written unchanged.
+# falls short of the margins below, repair runs on those parasitics and only
+# the new and resized cells are legalized (the rest stay locked). The global
+# route is updated for the changed nets alone, so every other net keeps its
+# guides. Every signal wire is then taken up and the detailed route runs again
+# on those guides. A route of the changed nets alone, with the other wires in
+# place, was tried first: its first iteration rose to 490,585 violations and
+# the router stopped on a broken net it had not been asked to touch
+# (run lsu_top_bands_b). A database that meets the margins is written
+# unchanged.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_repair.tcl
 
@@ -67,7 +72,19 @@ set_dont_use [get_lib_cells $kit_dont_use]
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $hold_margin
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placed $build/reports/5_3_top_eco_legal.txt
 global_connect
 
@@ -86,13 +103,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
+puts $report "repair: [dict size $touched] nets with new or moved pins, [llength $locked] cells held in place"
+global_route -end_incremental -congestion_report_file $build/reports/5_3_top_eco_congestion.rpt
+set taken 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr taken
   }
 }
-puts $report "repair: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_top_eco_congestion.rpt
+puts $report "wires taken up  $taken nets"
 check_supplies
 
 route_again $build/reports/5_3_top_eco_drc.rpt
