@@ -36,7 +36,7 @@ export LEVEL TOP BUILD THREADS FLOW_HOME PLATFORM_DIR SDC_FUNC SDC_SHIFT SDC_FLO
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q -l
 
-.PHONY: synth floorplan pdn scan global_place scan_stitch place cts global_route detailed_route final picture abstract check_floorplan clean FORCE
+.PHONY: synth floorplan pdn scan global_place scan_stitch place cts global_route detailed_route eco final picture abstract check_floorplan clean FORCE
 FORCE:
 
 # stamp FILE, TEXT, FILES: write the hash of TEXT and of the FILES' content to
@@ -138,11 +138,11 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	INPUT_DB=$(BUILD)/3_2_scan_stitch.odb OUTPUT_DB=$@ \
 	  $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
 
-# clock tree, repair at both corners, detailed placement
+# clock tree, scan chains along its leaves, repair at both corners, detailed placement
 cts: $(BUILD)/4_cts.odb
 
 $(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$@,,$(BUILD)/3_place.odb $(COMMON) $(SDC_FLOW) flow/scripts/cts.tcl)
+	$(call stamp,$@,,$(BUILD)/3_place.odb $(COMMON) $(SDC_FLOW) flow/scripts/cts.tcl flow/scripts/scan_order.tcl flow/scripts/scan_restitch.tcl)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	INPUT_DB=$(BUILD)/3_place.odb OUTPUT_DB=$@ \
@@ -168,14 +168,26 @@ $(BUILD)/5_2_detailed_route.odb: $(BUILD)/5_2_detailed_route.hash
 	INPUT_DB=$(BUILD)/5_1_global_route.odb OUTPUT_DB=$@ \
 	  $(OPENROAD) flow/scripts/detailed_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_detailed_route.log
 
+# electrical ECO on the extracted route: faster flavors of drivers near a limit
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.hash: $(BUILD)/5_2_detailed_route.odb FORCE
+	$(call stamp,$@,,$(BUILD)/5_2_detailed_route.odb $(COMMON) $(SDC_FLOW) flow/scripts/eco_vt.tcl)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.hash
+	INPUT_DB=$(BUILD)/5_2_detailed_route.odb SWAP_LIST=$(BUILD)/5_3_eco_swaps.txt \
+	  $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
+	INPUT_DB=$(BUILD)/5_2_detailed_route.odb ECO_SWAPS=$(BUILD)/5_3_eco_swaps.txt OUTPUT_DB=$@ \
+	  $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee -a $(BUILD)/logs/5_3_eco.log
+
 # fill, final database and DEF, extracted timing
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.hash: $(BUILD)/5_2_detailed_route.odb FORCE
-	$(call stamp,$@,,$(BUILD)/5_2_detailed_route.odb $(COMMON) $(SDC_FLOW) flow/scripts/final.tcl)
+$(BUILD)/6_final.hash: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$@,,$(BUILD)/5_3_eco.odb $(COMMON) $(SDC_FLOW) flow/scripts/final.tcl)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
-	INPUT_DB=$(BUILD)/5_2_detailed_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/6_final.def \
+	INPUT_DB=$(BUILD)/5_3_eco.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/6_final.def \
 	  $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # GDS: the kit's cells merged with the DEF. The platform's .lyt names its LEF
@@ -227,7 +239,7 @@ check_floorplan: $(BUILD)/3_place.odb
 #                              fill and GDS
 #   make top-top_picture       layout picture of the routed top in runs/
 ifeq ($(LEVEL),lsu_top)
-.PHONY: bumps top_scan top_global_place top_scan_stitch top_place top_cts top_global_route top_detailed_route top_eco top_final top_picture
+.PHONY: bumps top_scan top_global_place top_scan_stitch top_place top_cts top_global_route top_detailed_route top_eco top_eco_vt top_final top_picture
 
 # bump plan, written into the top's signoff configuration as power sources
 bumps: $(BUILD)/2_4_bumps.toml
@@ -284,7 +296,7 @@ $(BUILD)/3_top_place.odb: $(BUILD)/3_top_place.hash
 top_cts: $(BUILD)/4_top_cts.odb
 
 $(BUILD)/4_top_cts.hash: $(BUILD)/3_top_place.odb FORCE
-	$(call stamp,$@,,$(BUILD)/3_top_place.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_cts.tcl)
+	$(call stamp,$@,,$(BUILD)/3_top_place.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_cts.tcl flow/scripts/clock_far_sinks.tcl)
 
 $(BUILD)/4_top_cts.odb: $(BUILD)/4_top_cts.hash
 	INPUT_DB=$(BUILD)/3_top_place.odb OUTPUT_DB=$@ \
@@ -320,14 +332,26 @@ $(BUILD)/5_3_top_eco.odb: $(BUILD)/5_3_top_eco.hash
 	INPUT_DB=$(BUILD)/5_2_top_detailed_route.odb OUTPUT_DB=$@ \
 	  $(OPENROAD) flow/scripts/lsu_top_eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_top_eco.log
 
+# electrical ECO on the extracted route: faster flavors of drivers near a limit
+top_eco_vt: $(BUILD)/5_4_top_eco_vt.odb
+
+$(BUILD)/5_4_top_eco_vt.hash: $(BUILD)/5_3_top_eco.odb FORCE
+	$(call stamp,$@,,$(BUILD)/5_3_top_eco.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/eco_vt.tcl)
+
+$(BUILD)/5_4_top_eco_vt.odb: $(BUILD)/5_4_top_eco_vt.hash
+	INPUT_DB=$(BUILD)/5_3_top_eco.odb SWAP_LIST=$(BUILD)/5_4_top_eco_vt_swaps.txt \
+	  $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(BUILD)/logs/5_4_top_eco_vt.log
+	INPUT_DB=$(BUILD)/5_3_top_eco.odb ECO_SWAPS=$(BUILD)/5_4_top_eco_vt_swaps.txt OUTPUT_DB=$@ \
+	  $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee -a $(BUILD)/logs/5_4_top_eco_vt.log
+
 # fill, final database and DEF, extracted timing
 top_final: $(BUILD)/6_top_final.gds
 
-$(BUILD)/6_top_final.hash: $(BUILD)/5_3_top_eco.odb FORCE
-	$(call stamp,$@,,$(BUILD)/5_3_top_eco.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_final.tcl)
+$(BUILD)/6_top_final.hash: $(BUILD)/5_4_top_eco_vt.odb FORCE
+	$(call stamp,$@,,$(BUILD)/5_4_top_eco_vt.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_final.tcl)
 
 $(BUILD)/6_top_final.odb: $(BUILD)/6_top_final.hash
-	INPUT_DB=$(BUILD)/5_3_top_eco.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/6_top_final.def \
+	INPUT_DB=$(BUILD)/5_4_top_eco_vt.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/6_top_final.def \
 	  $(OPENROAD) flow/scripts/lsu_top_final.tcl 2>&1 | tee $(BUILD)/logs/6_top_final.log
 
 # GDS: the kit's cells and the routed tile merged with the DEF. The run-time
@@ -484,7 +508,7 @@ SIGNOFF_NEEDS_signoff-lsu_top := top-final top-bumps
 SIGNOFF_SIM = $(SIGNOFF_MAKE) SIM_BUILD=$(SIGNOFF_RUN)/sim \
   SIM_TILE_NETLIST=$(HANDOFF_ROOT)/lsu_tile/lsu_tile.v SIM_TOP_NETLIST=$(HANDOFF_ROOT)/lsu_top/lsu_top.v \
   SCAN_TILE_NETLIST=$(HANDOFF_ROOT)/lsu_tile/lsu_tile.v SCAN_TOP_NETLIST=$(HANDOFF_ROOT)/lsu_top/lsu_top.v \
-  SCAN_TILE_REPORT=build/lsu_tile/reports/scan_chains.txt SCAN_TOP_REPORT=build/lsu_top/reports/3_2_top_scan_chains.txt
+  SCAN_TILE_REPORT=build/lsu_tile/reports/scan_restitch.txt SCAN_TOP_REPORT=build/lsu_top/reports/3_2_top_scan_chains.txt
 SIGNOFF_STEP_scan-shift-sim = $(SIGNOFF_SIM) scan-shift-sim
 SIGNOFF_NEEDS_scan-shift-sim := handoff-tile
 SIGNOFF_STEP_scan-shift-sim-top = $(SIGNOFF_SIM) scan-shift-sim-top

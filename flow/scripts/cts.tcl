@@ -16,6 +16,13 @@ unset_dont_use [get_lib_cells BUFx12_ASAP7_75t_R]
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -repair_clock_nets
 set_dont_use [get_lib_cells BUFx12_ASAP7_75t_R]
+
+# scan chains along the leaves
+# Flops on one leaf buffer see almost no skew between them, and a link
+# between two of them needs no hold buffer. With the chains stitched by
+# location alone, the links between leaves took about 3,600 hold buffers.
+# The chains are stitched again here, after the tree and before any repair.
+source [file dirname [info script]]/scan_restitch.tcl
 detailed_placement
 
 # Port budgets follow the tree's mean arrival, so the constraints are read

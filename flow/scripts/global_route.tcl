@@ -36,7 +36,37 @@ check_placed $build/reports/global_route_check_placement.txt
 global_connect
 check_supplies
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/global_route_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+puts $report "after repair and route"
+puts $report "wns_ps          [sta::format_time [sta::worst_slack_cmd max] 1]"
+puts $report "tns_ps          [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+puts $report "hold_ps         [sta::format_time [sta::worst_slack_cmd min] 1]"
 
+# repair again on the new routes
+# The route after repair moves wires that the repair counted on. It has
+# slowed every reset path (-6.7 ps) after a hold buffer went on the rst_n
+# trunk, and lengthened a clock leaf's input wire, which left a scan link
+# 10.9 ps short of hold. A resized or new cell is legalized and the design
+# routed again. A swap of threshold alone keeps the cell's layout, and the
+# routes stand.
+proc footprints {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    list [$inst getName] [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+  }
+}
+set before [footprints]
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $kit_dont_use]
+repair_timing -setup -setup_margin 5
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 15
+if {[footprints] ne $before} {
+  detailed_placement
+  check_placed $build/reports/global_route_check_placement.txt
+  global_connect
+  check_supplies
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/global_route_congestion_setup.rpt -verbose
+}
 estimate_parasitics -global_routing
 puts $report "after repair"
 puts $report "wns_ps          [sta::format_time [sta::worst_slack_cmd max] 1]"

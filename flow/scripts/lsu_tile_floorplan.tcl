@@ -28,13 +28,12 @@ set scan_growth [expr {$scan_flops * double([$scan getWidth] - [$plain getWidth]
 # The die is twice as wide as tall. The core sits 0.54 um inside it on every
 # side, so the M5 and M6 straps, which end at the core, never meet a pin.
 # Taps come every 25 um along each row with one at each end. The clock tree
-# and timing repair are allowed 18% on top, the growth that the first routed
-# tile showed, most of it hold buffers on scan links. With 15 ps of hold
-# margin at global route the growth was 22%, so this outline routes at 59.9%
-# rather than 58%. An allowance of 23% gave a tile whose detailed route left
-# nine violations at its north pins, and was not taken.
+# and timing repair are allowed 13% on top. That is what a tile with its
+# chains stitched along the clock leaves grew by at global route, counted
+# against the area estimated here. Stitched by location, the chains took
+# hold buffers on most links, and an allowance of 18% routed at 59.9%.
 set utilization 0.58
-set allowance 1.18
+set allowance 1.13
 set margin 0.54
 set row_height 0.27
 set tap_area [expr {0.108 * $row_height}]

@@ -20,6 +20,11 @@ set_wire_rc -clock -layer M5
 unset_dont_use [get_lib_cells BUFx12_ASAP7_75t_R]
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -repair_clock_nets
+detailed_placement
+
+# Far sinks of a leaf, each group on a buffer of its own
+source [file dirname [info script]]/clock_far_sinks.tcl
+split_far_sinks 25 20 $build/reports/4_top_cts_far_sinks.txt
 set_dont_use [get_lib_cells BUFx12_ASAP7_75t_R]
 detailed_placement
 

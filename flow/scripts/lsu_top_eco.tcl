@@ -1,14 +1,18 @@
 # lsu_top timing ECO on the routed database: reads INPUT_DB and the tile's Liberty from TILE_ABSTRACT, writes OUTPUT_DB
 # The detailed route is timed on extracted parasitics. Where setup or hold
-# falls short of the margins below, repair runs on those parasitics and only
+# falls short of the margins below, or a slew or load comes within 10% of its
+# limit (sign-off found 39 pins over the slew limit after the first ECO's
+# route, run lsu_top_eco_a), repair runs on those parasitics and only
 # the new and resized cells are legalized (the rest stay locked). The global
 # route is updated for the changed nets alone, so every other net keeps its
 # guides. Every signal wire is then taken up and the detailed route runs again
 # on those guides. A route of the changed nets alone, with the other wires in
 # place, was tried first: its first iteration rose to 490,585 violations and
 # the router stopped on a broken net it had not been asked to touch
-# (run lsu_top_bands_b). A database that meets the margins is written
-# unchanged.
+# (run lsu_top_bands_b). A database that meets the margins is copied
+# unchanged. The database is written before the last extraction, which drops
+# the router's patches (12,262 M2 minimum-area markers at sign-off when it was
+# written after).
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_repair.tcl
 
@@ -50,12 +54,25 @@ puts $report "hold_ps         [sta::format_time $hold 1]"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_before.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_before.txt
 
-if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin} {
+# Slew and load against their limits less a tenth, as repair_design sees them
+proc electrical_violations {} {
+  set text ""
+  tee -variable text {report_check_types -max_slew -max_capacitance -violators}
+  regexp -all {\(VIOLATED\)} $text
+}
+set_max_transition 288 [current_design]
+set near_limit [electrical_violations]
+set_max_transition 320 [current_design]
+puts $report "near limit      $near_limit pins within 10% of their slew or load limit"
+
+# Extraction has dropped the router's patches from the database in memory,
+# so a route that needs nothing is copied as it stands.
+if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && $near_limit == 0} {
   puts $report "no repair: setup and hold meet their margins"
   close $report
   puts [read [open $build/reports/5_3_top_eco.txt]]
-  write_db $::env(OUTPUT_DB)
-  return
+  file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+  exit 0
 }
 
 # Cells before the repair, by name: master and location
@@ -66,7 +83,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $kit_dont_use]
 repair_timing -setup -setup_margin $setup_margin
@@ -123,6 +140,8 @@ if {$violations > 0} {
   write_db [file rootname $::env(OUTPUT_DB)]_violations.odb
   fail "$violations routing violations left after the ECO, see $build/reports/5_3_top_eco_drc.rpt"
 }
+# written before the extraction, which drops the router's patches
+write_db $::env(OUTPUT_DB)
 
 extracted after
 lassign [slacks] setup hold
@@ -134,5 +153,3 @@ close $report
 puts [read [open $build/reports/5_3_top_eco.txt]]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_after.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_after.txt
-
-write_db $::env(OUTPUT_DB)

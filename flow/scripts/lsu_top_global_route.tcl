@@ -32,7 +32,8 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 # Repair on the routed estimate
 # Only the nets that repair touches are routed again.
 global_route -start_incremental
-repair_design
+# Slew and load keep a tenth in hand for the detailed route.
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $kit_dont_use]
 repair_timing -setup -setup_margin 5
@@ -45,6 +46,33 @@ global_connect
 check_supplies
 
 estimate_parasitics -global_routing
+
+# Repair again on the new routes, while anything falls short
+# The route after repair moves wires that the repair counted on. In run
+# lsu_top_restitch_a, tile 0's clock pin arrived 40 ps earlier at SS on the
+# new routes, and the isolation register's path into that tile's req_ready
+# fell from +13.4 to -34.1 ps. Each round repairs on the present routes,
+# legalizes and routes the changed nets again.
+for {set round 1} {$round <= 3} {incr round} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts $report [format "round %d on the new routes: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    break
+  }
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells $kit_dont_use]
+  repair_timing -setup -setup_margin 5
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_top_congestion_repair_$round.rpt
+  check_placed $build/reports/5_1_top_legal.txt
+  global_connect
+  check_supplies
+  estimate_parasitics -global_routing
+}
 puts $report "after repair"
 puts $report "wns_ps          [sta::format_time [sta::worst_slack_cmd max] 1]"
 puts $report "tns_ps          [sta::format_time [sta::total_negative_slack_cmd max] 1]"

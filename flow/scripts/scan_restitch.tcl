@@ -1,4 +1,4 @@
-# Scan chains stitched again along the clock tree's leaves. Not yet in the flow: on trial, to be sourced by cts.tcl between the tree and the repair (runs/lsu_tile_restitch_trial.rst).
+# Scan chains stitched again along the clock tree's leaves, sourced by cts.tcl
 source [file dirname [info script]]/scan_order.tcl
 
 set block [ord::get_db_block]

@@ -3,8 +3,10 @@
 SIM_BUILD ?= build/sim
 SIM_TOP_NETLIST ?= build/synth_top/1_synth.v
 SIM_TILE_NETLIST ?= build/lsu_tile/1_synth.v
-SCAN_TILE_NETLIST ?= build/lsu_tile/3_2_scan_stitch.odb
-SCAN_TILE_REPORT ?= build/lsu_tile/reports/scan_chains.txt
+# The tile's chains are stitched again at the clock tree, so its scan
+# netlist and report come from that stage on.
+SCAN_TILE_NETLIST ?= build/lsu_tile/4_cts.odb
+SCAN_TILE_REPORT ?= build/lsu_tile/reports/scan_restitch.txt
 SCAN_TOP_NETLIST ?=
 SCAN_TOP_REPORT ?=
 SIM_SEED ?= 1
