@@ -4,7 +4,7 @@ Valet-LSU integration notes
 
 Valet-LSU is delivered as one hard macro, ``lsu_top``, which contains eight
 copies of the hardened tile ``lsu_tile`` in a column at its west side and an
-always-on strip at its east side. The die is 164.392 x 564.492 um (top
+always-on strip at its east side. The die is 161.692 x 553.734 um (top
 floorplan run), and its signals route up to M7 with the grid up to M9. The
 tiles run on the switched rail ``VDD_TILE``, everything else on the always-on
 ``VDD``, and both share ``VSS``. Ports, registers and their timing are given

@@ -33,13 +33,13 @@ The design is built in the ASAP7 kit for 800 MHz (1.25 ns) at the SS corner
      - ``core_clk``
      - ``func``, ``shift``
      - 26,000
-     - 126.36 x 63.18 um, 59.9% utilization when routed (58% planned), M1 to M6
+     - 123.66 x 61.83 um, 57.9% utilization when routed (58% planned), M1 to M6
    * - ``lsu_top``
      - 1
      - ``core_clk``, ``ring_clk``
      - ``func``, ``tiles_off``, ``shift``
      - 16,000 of its own
-     - 164.39 x 564.49 um, signals to M7
+     - 161.69 x 553.73 um, signals to M7
 
 Both outlines are derived in the floorplan section below.
 
@@ -722,12 +722,11 @@ size equals the Liberty area.
 The allowance comes from the routed tiles themselves. The first routed tile,
 with 10% allowed, grew 18% from the scan netlist and landed at 62.3%. The
 second, with 18% allowed and 15 ps of hold margin at global route, grew 22% and
-landed at 59.9%. Most of the growth is hold buffers on the scan links, which
-the stitch orders by location only (4,293 at the second tile's clock tree
-stage). A third outline with 23% allowed (129.06 x 64.53 um) left nine
-violations in detailed routing where three north pins meet their wires, and
-the repair of those nets stopped on the router's connectivity check, so the
-tile stays at the second outline and its utilization is a miss.
+landed at 59.9%. Most of that growth was hold buffers on scan links between
+clock leaves, with the chains stitched by location only (4,293 after the
+tree). The chains are now stitched again along the tree's leaves once the
+tree is built, which left 732 hold buffers after the tree, and the allowance
+is 13%, what that tile grew by. It routes at 57.9%.
 
 .. list-table::
    :header-rows: 1
@@ -743,26 +742,26 @@ tile stays at the second outline and its utilization is a miss.
      - 5,746
      - 419 more
    * - Tap and end cells (TAPCELL, 0.0292 um2)
-     - 1,040
-     - 30
+     - 904
+     - 26
    * - Cells with scan and taps
      -
-     - 3,807
-   * - Tree and repair buffers, 18% allowance
+     - 3,804
+   * - Tree and repair buffers, 13% allowance
      -
-     - 685
+     - 494
    * - Core needed at 58%
      -
-     - 7,746
-   * - Core built, 125.28 x 62.10 um (230 rows)
+     - 7,410
+   * - Core built, 122.58 x 60.75 um (225 rows)
      -
-     - 7,780
+     - 7,447
 
 The die is twice as wide as tall and the core sits 0.54 um inside it on every
 side, so the M5 and M6 straps end short of the pins. The die height ``h``
-follows from ``(2h - 1.08)(h - 1.08) = 7,746``, which gives 63.05 um and a
-core of 61.97 um. That rounds up to 230 rows of 0.27 um, so the core is
-62.10 um high and the die 126.36 x 63.18 um (7,983 um2).
+follows from ``(2h - 1.08)(h - 1.08) = 7,410``, which gives 61.68 um and a
+core of 60.60 um. That rounds up to 225 rows of 0.27 um, so the core is
+60.75 um high and the die 123.66 x 61.83 um (7,646 um2).
 
 .. list-table:: Tile utilization
    :header-rows: 1
@@ -771,16 +770,16 @@ core of 61.97 um. That rounds up to 230 rows of 0.27 um, so the core is
      - Utilization
      - Source
    * - Floorplan, scan flops and taps
-     - 48.9%
+     - 51.1%
      - tile floorplan run
-   * - Floorplan, with the 18% allowance
+   * - Floorplan, with the 13% allowance
      - 57.7%
      - tile floorplan run
-   * - After placement (3,930 um2 of cells and taps)
-     - 50.5%
+   * - After placement (3,924 um2 of cells and taps)
+     - 52.7%
      - tile placement run
-   * - Routed (4,660 um2 of cells and taps)
-     - 59.9%, against 58%
+   * - Routed (4,309 um2 of cells and taps)
+     - 57.9%
      - tile final stage
 
 Data flows west to east. The in skids sit at the west edge, the select stage
@@ -855,23 +854,23 @@ pins lie on the top's tracks.
      - 8.064
    * - Tile pitch
      - tile height + 6 um, rounded up to the track pitch
-     - 69.312
+     - 67.968
    * - Channel between tiles
      - tile pitch - tile height
-     - 6.132
+     - 6.138
    * - Always-on strip
      - from the wires that pass its middle, see below
      - 34.000
    * - Die width
      - west margin + tile width + strip
-     - 164.392
+     - 161.692
    * - Die height
      - 2 x end margin + 7 x tile pitch + tile height
-     - 564.492
+     - 553.734
 
-The die is 164.392 x 564.492 um (92,798 um2). Tile ``t`` starts at
-y = 8.064 + 69.312 t um, so the middle of the die falls in the channel between
-tiles 3 and 4. The channels are 6.13 um, inside the 10 um limit.
+The die is 161.692 x 553.734 um (89,534 um2). Tile ``t`` starts at
+y = 8.064 + 67.968 t um, so the middle of the die falls in the channel between
+tiles 3 and 4. The channels are 6.14 um, inside the 10 um limit.
 
 Rows and the core grid stop 1 um short of each tile, which leaves about 4 um of
 rows in every channel and 2.5 um in the west margin. The tiles' pins are then
@@ -1171,17 +1170,17 @@ coverage at both levels beside the bench and the mutants.
      - Core (um)
      - Core area (um2)
    * - ``lsu_tile``
-     - 126.36 x 63.18
-     - 125.28 x 62.10
-     - 7,780
+     - 123.66 x 61.83
+     - 122.58 x 60.75
+     - 7,447
    * - ``lsu_top``
-     - 164.392 x 564.492
-     - 163.312 x 563.412
-     - 92,011
+     - 161.692 x 553.734
+     - 160.612 x 552.654
+     - 88,763
 
-The tile's outline routes at 59.9%, not at the specification's 58%. An outline
-sized for 58% (129.06 x 64.53 um) did not route clean, as the tile outline
-section explains, so this target stays open.
+The tile's outline routes at 57.9% (run lsu_tile_restitch_b), with its scan
+chains stitched again along the clock leaves, as the tile outline section
+explains.
 
 Verification
 ============

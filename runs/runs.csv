@@ -48,3 +48,7 @@ lsu_top_bands_b,lsu_top,5_1_top_global_route,15.9,0.0,0.6,0,,,44a0915,before rep
 lsu_top_bands_b,lsu_top,5_2_top_detailed_route,,,,0,0,,44a0915,violations 9717 1691 1253 29 0; 18.5 min on 10 threads; first clean route of the top
 lsu_top_bands_b,lsu_top,5_3_top_eco (crashed),,,,,,,44a0915,18 buffers and 14 hold buffers inserted; reroute reported checkConnectivity breaks and OpenROAD ended with a segmentation fault; no database
 lsu_top_bands_b_final,lsu_top,6_top_final (outside make),8.5,0.0,-0.6,,,3916,44a0915+changes,final stage by its own command on the detailed route without the ECO; fillers of every Vt; 29057 cells; no GDS
+lsu_tile_restitch_b,lsu_tile,5_1_global_route,8.6,0.0,14.1,0,,,e05b80c,chains stitched again along the clock leaves after the tree; 732 hold buffers after the tree; 123.66 x 61.83 um
+lsu_tile_restitch_b,lsu_tile,5_2_detailed_route,,,,,0,,e05b80c,violations 10316 1486 1012 26 1 1 0; 48.6 min on 8 threads
+lsu_tile_restitch_b,lsu_tile,5_3_eco,18.5,0.0,13.8,,,,e05b80c,one register (free_data[50] SDFHx4) swapped to LVT for a net 4.4 ps over the 320 ps slew limit at SS
+lsu_tile_restitch_b,lsu_tile,6_final,18.5,0.0,13.8,,,4309,e05b80c,26402 cells; 57.9%; 69 SLVT; signoff lsu_tile SIGNOFF PASS (setup +20.7 ps SS, hold +13.8 ps FF, IR 0.37/0.39%)
