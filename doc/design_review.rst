@@ -125,7 +125,9 @@ First review of the plan
      - Size the outline from the synthesized area with scan flops and taps,
        with an allowance for the tree and repair taken from the routed tiles.
        At 10% the tile routed at 62.3% and at 18% (126.36 x 63.18 um) at
-       59.9%, still a miss (signoff/pending, runs/lsu_tile_outline.rst).
+       59.9% (runs/lsu_tile_outline.rst). With the scan chains stitched
+       again along the clock leaves after the tree, 13% serves: the tile of
+       123.66 x 61.83 um routes at 57.9% (runs/lsu_tile_restitch.rst).
      - ``scripts/check_lsu_tile_floorplan.tcl`` in ``make ci`` on the placed
        tile, with its fault ``tests/faults/misplace_tile_pin.tcl``,
        utilization of the routed tile
