@@ -83,10 +83,47 @@ The worst hold path in its report (functional paths) has +3.9 ps, between two
 registers of bank 1's response skid. These are the flow's own figures, not a
 sign-off result, and that database was not streamed to GDS.
 
-Not run
--------
+Run lsu_top_eco_a (commit bf33e96, on the detailed route of lsu_top_bands_b)
+----------------------------------------------------------------------------
 
-A top final stage through make (the ECO stage before it crashes), the top's GDS, its sign-off run in any mode,
-IR drop at the top, the top's hand-off views, flat timing and the clock
-report on extracted parasitics, and the gate-level simulations on the routed
-top's netlist.
+The ECO stage now takes up every signal wire after its repair and routes the
+whole top again on the kept guides (only the changed nets get new guides).
+With ``make top-top_final THREADS=6``::
+
+    before        wns +8.5   hold -0.6
+    repair        16 slew violations: 18 buffers in 14 nets, 2 resized;
+                  14 endpoints: 14 hold buffers; 29,055 cells held in place
+    route         32,321 nets taken up; violations 9,852, 1,523, ... 2, 0
+    after         wns +3.6   hold +5.1
+    final         29,089 cells, 17 SLVT (0.1%), GDS written
+
+``signoff run signoff/lsu_top.toml -j 6`` (the top's first whole run; 39
+minutes, most of it the deck) ended SIGNOFF FAIL with 23 checks passed:
+slack in every mode and corner (setup +3.6 ps at SS, hold +4.5 ps at FF),
+IR (VDD_TILE 1.39%, VSS 1.27%, VDD 0.68% against 1.8%), power (79.3 mW),
+lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure,
+placement, macros, grid, parasitics, corners, sdc, constrained, exceptions,
+levels and goals. It failed:
+
+- crossings: 1,376 crossings between ``ring_clk`` and ``core_clk`` had no
+  entry (the ring stations' handshakes with the tiles, seen through the
+  tile's Liberty). Entries now stand in ``signoff/lsu_top.toml``; with them
+  ``--only crossings`` passed on this database (10 of 10).
+- routing and drc: 12,262 M2 minimum-area markers, 1,836 M3 corner spacings,
+  18,812 V1 enclosures at the deck and more. The ECO wrote its database
+  after its last extraction, which drops the router's patches; it now writes
+  it before.
+- lvs: five M2 shapes of the database missing from the GDS (same cause
+  expected; not yet seen on a database with patches).
+- electrical: 39 pins over the 320 ps slew limit at SS, worst 360.5 ps at
+  ``place8796/Y``, after the ECO's reroute. Repair now keeps a tenth of the
+  limit in hand at global route and in the ECO.
+- clocks: 16 of 3,713 register clock pins over 60 ps at TT, worst 143.5 ps;
+  one ``ring_clk`` leaf reached from y = 416 to 562 um of the strip. Sinks
+  over 25 um from their leaf buffer now get a buffer of their own after the
+  tree (``flow/scripts/clock_far_sinks.tcl``).
+- record: no row for the top yet.
+
+This run rests on the tile of run lsu_tile_bands_c, which the restitched
+tile has replaced, so its database is not the top's result; its findings
+went into the flow (``runs/lsu_top_restitch.rst``).

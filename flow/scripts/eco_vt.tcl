@@ -54,13 +54,25 @@ foreach corner $corners {
 set margin 0.97
 set slew_limit_ps 320
 
+# A macro's pins have no limit in its Liberty (the tile's have none), so the
+# design-wide limits set here would judge them alone; they are left out, as
+# sign-off leaves them out.
+proc is_block_pin {name} {
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    return 0
+  }
+  [[sta::sta_to_db_inst [get_cells -of_objects $pins]] getMaster] isBlock
+}
+
 # Pins listed as violators by report_check_types, in the current limits
 proc violators {} {
   set text ""
   tee -variable text {report_check_types -max_slew -max_capacitance -violators}
   set pins {}
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]
+        && ![is_block_pin $pin]} {
       lappend pins $pin
     }
   }

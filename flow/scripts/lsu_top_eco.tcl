@@ -1,18 +1,21 @@
 # lsu_top timing ECO on the routed database: reads INPUT_DB and the tile's Liberty from TILE_ABSTRACT, writes OUTPUT_DB
 # The detailed route is timed on extracted parasitics. Where setup or hold
-# falls short of the margins below, or a slew or load comes within 10% of its
-# limit (sign-off found 39 pins over the slew limit after the first ECO's
-# route, run lsu_top_eco_a), repair runs on those parasitics and only
-# the new and resized cells are legalized (the rest stay locked). The global
-# route is updated for the changed nets alone, so every other net keeps its
-# guides. Every signal wire is then taken up and the detailed route runs again
-# on those guides. A route of the changed nets alone, with the other wires in
-# place, was tried first: its first iteration rose to 490,585 violations and
-# the router stopped on a broken net it had not been asked to touch
-# (run lsu_top_bands_b). A database that meets the margins is copied
-# unchanged. The database is written before the last extraction, which drops
-# the router's patches (12,262 M2 minimum-area markers at sign-off when it was
-# written after).
+# falls short of the margins below, or a slew or load comes within 3% of its
+# limit, a round of repair runs on those parasitics: only the new and resized
+# cells are legalized (the rest stay locked), the global route is updated for
+# the changed nets alone, so every other net keeps its guides, every signal
+# wire is taken up and the detailed route runs again on those guides. The
+# result is extracted and judged again, for up to three rounds. A route of
+# the changed nets alone, with the other wires in place, was tried first: its
+# first iteration rose to 490,585 violations and the router stopped on a
+# broken net it had not been asked to touch (run lsu_top_bands_b). New nets
+# have no parasitics until the next extraction, so repair_design sizes their
+# buffers as if they had no wire: in run lsu_top_restitch_c one such net came
+# out of the first round 4% over the slew limit, which the next round mends.
+# A database that meets the margins is copied unchanged. Each round's
+# database is written before the next extraction, which drops the router's
+# patches (12,262 M2 minimum-area markers at sign-off when it was written
+# after, run lsu_top_eco_a).
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_repair.tcl
 
@@ -27,9 +30,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.3
 set_global_routing_layer_adjustment M7 0.1
 
-# Margins: a few ps in hand against sign-off's own extraction.
+# A round of repair starts when setup or hold falls under these margins, or
+# a slew or load comes within 3% of its limit, and repairs to the larger
+# targets below, a few ps in hand against sign-off's own extraction.
 set setup_margin 3
-set hold_margin 5
+set hold_margin 3
+set setup_target 5
+set hold_target 6
+set max_rounds 3
 
 proc extracted {name} {
   global build platform corners
@@ -45,111 +53,118 @@ proc slacks {} {
 }
 
 set report [open $build/reports/5_3_top_eco.txt w]
-extracted before
-lassign [slacks] setup hold
-puts $report "before"
-puts $report "wns_ps          [sta::format_time $setup 1]"
-puts $report "tns_ps          [sta::format_time [sta::total_negative_slack_cmd max] 1]"
-puts $report "hold_ps         [sta::format_time $hold 1]"
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_before.txt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_before.txt
 
-# Slew and load against their limits less a tenth, as repair_design sees them
-proc electrical_violations {} {
+# Pins over their slew or load limit times a factor. The tile's pins have no
+# limit in its Liberty, so a design-wide limit would judge them alone: they
+# are left out here as sign-off leaves them out.
+proc electrical_violations {factor} {
+  set_max_transition [expr {320 * $factor}] [current_design]
   set text ""
   tee -variable text {report_check_types -max_slew -max_capacitance -violators}
-  regexp -all {\(VIOLATED\)} $text
-}
-set_max_transition 288 [current_design]
-set near_limit [electrical_violations]
-set_max_transition 320 [current_design]
-puts $report "near limit      $near_limit pins within 10% of their slew or load limit"
-
-# Extraction has dropped the router's patches from the database in memory,
-# so a route that needs nothing is copied as it stands.
-if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && $near_limit == 0} {
-  puts $report "no repair: setup and hold meet their margins"
-  close $report
-  puts [read [open $build/reports/5_3_top_eco.txt]]
-  file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
-  exit 0
-}
-
-# Cells before the repair, by name: master and location
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use [get_lib_cells $kit_dont_use]
-repair_timing -setup -setup_margin $setup_margin
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $hold_margin
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placed $build/reports/5_3_top_eco_legal.txt
-global_connect
-
-# Nets on a cell that is new, resized or moved lose their wires.
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  set_max_transition 320 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]
+        && ![string match u_tile_*/* $pin]} {
+      lappend pins $pin
     }
   }
+  return [lsort -unique $pins]
 }
-puts $report "repair: [dict size $touched] nets with new or moved pins, [llength $locked] cells held in place"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_top_eco_congestion.rpt
-set taken 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken
+
+set block [ord::get_db_block]
+for {set round 0} {1} {incr round} {
+  extracted round$round
+  lassign [slacks] setup hold
+  set near [electrical_violations 0.97]
+  puts $report "round $round"
+  puts $report "wns_ps          [sta::format_time $setup 1]"
+  puts $report "tns_ps          [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+  puts $report "hold_ps         [sta::format_time $hold 1]"
+  puts $report "near limit      [llength $near] pins within 3% of their slew or load limit $near"
+  flush $report
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_$round.txt
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_$round.txt
+  if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && ![llength $near]} {
+    puts $report "margins met"
+    break
   }
-}
-puts $report "wires taken up  $taken nets"
-check_supplies
+  if {$round == $max_rounds} {
+    puts $report "margins not met after $max_rounds rounds"
+    break
+  }
 
-route_again $build/reports/5_3_top_eco_drc.rpt
-set violations [repair_routing $build/reports/5_3_top_eco_drc.rpt [detailed_route_num_drvs] 3]
-puts $report "violations      $violations"
-if {$violations > 0} {
-  close $report
-  write_db [file rootname $::env(OUTPUT_DB)]_violations.odb
-  fail "$violations routing violations left after the ECO, see $build/reports/5_3_top_eco_drc.rpt"
-}
-# written before the extraction, which drops the router's patches
-write_db $::env(OUTPUT_DB)
+  # Cells before the repair, by name: master and location
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells $kit_dont_use]
+  repair_timing -setup -setup_margin $setup_target
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -hold -hold_margin $hold_target
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placed $build/reports/5_3_top_eco_legal.txt
+  global_connect
 
-extracted after
-lassign [slacks] setup hold
-puts $report "after"
-puts $report "wns_ps          [sta::format_time $setup 1]"
-puts $report "tns_ps          [sta::format_time [sta::total_negative_slack_cmd max] 1]"
-puts $report "hold_ps         [sta::format_time $hold 1]"
+  # Nets on a cell that is new, resized or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts $report "repair: [dict size $touched] nets with new or moved pins, [llength $locked] cells held in place"
+  global_route -end_incremental -congestion_report_file $build/reports/5_3_top_eco_congestion.rpt
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  puts $report "wires taken up  $taken nets"
+  check_supplies
+
+  route_again $build/reports/5_3_top_eco_drc.rpt
+  set violations [repair_routing $build/reports/5_3_top_eco_drc.rpt [detailed_route_num_drvs] 3]
+  puts $report "violations      $violations"
+  if {$violations > 0} {
+    close $report
+    write_db [file rootname $::env(OUTPUT_DB)]_violations.odb
+    fail "$violations routing violations left after ECO round [expr {$round + 1}], see $build/reports/5_3_top_eco_drc.rpt"
+  }
+  # written before the next extraction, which drops the router's patches
+  write_db $::env(OUTPUT_DB)
+}
 close $report
 puts [read [open $build/reports/5_3_top_eco.txt]]
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_after.txt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_after.txt
+
+# Extraction has dropped the router's patches from the database in memory, so
+# a detailed route that needed no round is copied as it stands.
+if {$round == 0} {
+  file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+}
