@@ -1,0 +1,78 @@
+Top on the restitched tile
+==========================
+
+``make top-top_final TOP_BUILD=build/lsu_top THREADS=8`` on the views of the
+tile of run lsu_tile_restitch_b (123.66 x 61.83 um), so the top's die is
+161.692 x 553.734 um with 6.138 um channels and the 34 um strip.
+
+Run lsu_top_restitch_a (commit e05b80c without the later top changes)
+---------------------------------------------------------------------
+
+Clock tree: the tiles' registers -0.9 to +22.8 ps after the top's mean
+arrival at SS (663.6 ps), +24.7 to +42.3 ps at FF. At global route, setup
+fell from +11.7 to -34.1 ps after repair (hold -17.7 to +3.7, 1,533 hold
+buffers): the path from tile 0's isolation register through its clamp tree
+into ``u_tile_0/req_ready`` lost 40 ps because the tile's clock pin arrived
+that much earlier at SS on the routes after repair. Stopped in detailed
+route; the global-route stage now repairs again on the new routes while
+setup or hold is negative (up to three rounds). Run lsu_top_restitch_b, with
+the far-sink buffers added to the tree stage, was stopped in global
+placement to restart with the tile's final views.
+
+Run lsu_top_restitch_c
+----------------------
+
+Stage figures (flow estimates; extracted from the detailed route on)::
+
+    3_top_place            wns +72.1                  23,354 cells
+    4_top_cts              wns +18.3   hold +10.2     49 far-sink groups on buffers of their own
+    5_1_top_global_route   before repair -46.2 / hold -7.2
+                           round 1 on the new routes -0.9 / +0.3
+                           round 2 on the new routes +13.4 / +7.4, no overflow
+    5_2_top_detailed_route violations 10,210, 1,555, 1,077, 39, 5, 4 (iterations
+                           7 to 24), 2, 3, 3, 2, 0; 23.9 min on 8 threads,
+                           peak 16.3 GB
+    5_3_top_eco            before +17.3 / -4.4, 253 pins within 10% of a limit;
+                           108 buffers in 76 nets, 6 resized, 6 hold buffers;
+                           route 10,330 ... 0; after +14.3 / +3.6
+    5_4_top_eco_vt         stopped: ``wire13305/A`` 334.2 ps against 320
+
+The ECO's new buffers have no parasitics until the next extraction, so
+repair_design sized them as if their nets had no wire: ``wire13306``
+(BUFx3) drives about 140 um to ``wire13305`` on the scan path into tile 2's
+west-edge ``scan_in[3]``. The flavor stage swapped it and its neighbour on
+tile 1's ``scan_in[1]`` to SLVT and still read 322.9 ps, so it stopped. The
+ECO stage now judges its own result again after each route and repairs again
+(up to three rounds).
+
+A database of this run, copied before the next run replaced it, was filled,
+streamed and signed off by hand outside make (``build/signoff/probe``); it
+rests on the same inputs but is not a make result. Its whole run:
+SIGNOFF FAIL, stopped by hand in the deck (drc) after 55 minutes; of the
+checks that finished, all passed (among them slack, routing, lvs, crossings,
+ir, gatesim, mutants) but two:
+
+- electrical: ``wire13305/A`` 334.2 ps against 320 at SS, the net above.
+- clocks: port skew, ``u_isolation_0.iso_q`` clocked 100.1 ps after the
+  top's port registers' mean arrival at SS (62.5 ps allowed), 5 of 1,558 port
+  registers over at SS, 3 at TT, 1 at FF. The far-sink buffer that now keeps
+  its clock slew sharp hangs below its leaf buffer, at the end of a long leaf
+  wire, so the isolation registers come late.
+
+Run lsu_top_restitch_d (commit 4a53ea9)
+---------------------------------------
+
+The same run up to the detailed route (identical stage inputs), then the ECO
+in rounds::
+
+    round 0   wns +17.3  hold -4.4   56 pins within 3% of a limit
+              213 nets with new or moved pins; route 10,370 ... 0 (24 iterations)
+    round 1   wns +14.5  hold +6.2   1 pin within 3% (wire13305/A)
+              20 nets with new or moved pins; route 10,090 ... 0
+    round 2   wns +14.5  hold +6.1   none: margins met
+    5_4_top_eco_vt   nothing to swap
+    6_top_final      wns +14.5, hold +6.1; 28,379 cells (tiles, taps and
+                     fill aside), 5 SLVT; GDS
+
+Each full reroute took about 25 minutes on 8 threads. The chain ran through
+make from the floorplan to the GDS with no step by hand.
