@@ -62,7 +62,7 @@ ir, gatesim, mutants) but two:
 Run lsu_top_restitch_d (commit 4a53ea9)
 ---------------------------------------
 
-The same run up to the detailed route (identical stage inputs), then the ECO
+It reuses run lsu_top_restitch_c's databases up to the detailed route (their stage inputs unchanged), then runs the ECO
 in rounds::
 
     round 0   wns +17.3  hold -4.4   56 pins within 3% of a limit
@@ -76,3 +76,32 @@ in rounds::
 
 Each full reroute took about 25 minutes on 8 threads. The chain ran through
 make from the floorplan to the GDS with no step by hand.
+
+Sign-off and the project's own checks (run lsu_top_restitch_d)
+--------------------------------------------------------------
+
+``signoff run signoff/lsu_top.toml --record -j 8``: SIGNOFF FAIL, 28 checks
+passed, clocks failed::
+
+    slack        setup +5.6 ps (bank_req_ready[0] to bank_req_addr[5], SS),
+                 hold +1.2 ps (FF), every mode
+    ir           VSS 1.47%, VDD_TILE 1.35%, VDD 0.82% (at most 1.8%)
+    drc          0 judged markers; the deck ran on 191 of 952 windows
+    electrical   worst slew 300.2 ps (320 allowed), worst load 19.3 fF
+    levels       the tile's whole run (tile_restitch_c) says PASS
+    clocks       fail port_skew/{func,tiles_off}/{SS,TT}/core_clk:
+                 u_isolation_0.iso_q at 760.2 ps against a mean of 663.3 ps
+                 at SS, 97.0 ps (62.5 allowed); 5 of 1,558 port registers over
+
+``make flat-timing`` (both final netlists, each tile copy's SPEF) passed in
+every mode at SS and FF; the worst figures::
+
+    Mode   Corner Check   Flat tile  Tile alone  Flat top  Top alone  Crossing
+    func   SS     setup        20.7        20.7       0.5       14.5      11.8
+    func   FF     hold         13.9        13.8       1.2        6.1      15.6
+
+``make clock-report``: the tiles' registers -11.6 to +17.9 ps from the top's
+mean at SS (663.3 ps), +9.6 to +30.8 ps at FF. ``powerdown-sim``,
+``reset-x-sim``, ``scan-shift-sim``, ``scan-shift-sim-top`` (708 s) and
+``upf-check`` passed on the hand-off netlists of both levels, and
+``make check-targets`` passed every target (array 239,595 cells, +7.0%).

@@ -8,7 +8,9 @@ in a 16-entry miss table, and return the loaded values in token order. The top,
 `lsu_top`, holds the crossbar to four cache bank ports, the isolation clamps and a
 register ring on its own clock, all on the always-on rail `VDD`.
 
-![Routed lsu_tile, 126.36 x 63.18 um (run lsu_tile_bands_c, commit ac0e201)](runs/lsu_tile_routed.png)
+![Routed lsu_tile, 123.66 x 61.83 um (run lsu_tile_restitch_b, commit e05b80c)](runs/lsu_tile_routed.png)
+
+![Routed lsu_top, 161.692 x 553.734 um, eight tiles in a column and the strip to the east (run lsu_top_restitch_d, commit 4a53ea9)](runs/lsu_top_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the
@@ -16,51 +18,63 @@ hand-off in `doc/integration.rst`. The RTL is frozen as of commit 2ee1451.
 
 ## Status
 
-`lsu_tile` was rebuilt with pin bands along its pinned edges (the top's
-router sees the tile's real shapes there and free metal above the pins). It
-routes clean and its whole sign-off run ends SIGNOFF PASS (run
-lsu_tile_bands_c, built at commit ac0e201, recorded in a6f8af3), but it
-routes at 59.9% utilization against the specification's 58%. `lsu_top`, on
-that tile's views, now routes clean as well: its detailed route converged to
-no violation in 18.5 minutes (run lsu_top_bands_b, commit 44a0915). Its new
-timing ECO stage after the route crashes (segmentation fault), so make gives
-the top no fill, GDS, sign-off run, IR drop or views yet
-(`runs/lsu_top_bands.rst`). The design as a whole is not signed off.
+`lsu_tile` now stitches its scan chains again along the clock tree's leaves
+after the tree, which cut its hold buffers and let a 123.66 x 61.83 um
+outline route clean at 57.9% utilization. Its whole sign-off run ends
+SIGNOFF PASS (run lsu_tile_restitch_b, built at commit e05b80c, recorded in
+313b5d8; `runs/lsu_tile_restitch.rst`). `lsu_top`, on that tile's views,
+goes through make to GDS for the first time: routing, a timing ECO in rounds
+on the extracted route, a threshold-flavor ECO, fill and GDS
+(`runs/lsu_top_restitch.rst`, run lsu_top_restitch_d, commit 4a53ea9).
+Its whole sign-off run passes 28 checks, among them slack in every mode and
+corner, drc, lvs, routing, electrical, ir and levels, and fails one: clock
+port skew of the eight isolation registers (97.0 ps against 62.5 ps at SS),
+listed in `signoff/pending`. Flat timing across both levels passes in every
+mode at SS and FF, the clock report puts every tile within 30 ps of the
+top's mean at SS, the power-down, four-state reset and scan-shift
+simulations pass on both final netlists, and `make check-targets` passes
+every target. The design as a whole is not signed off: the top's verdict is
+SIGNOFF FAIL on that one check.
 
 ## Targets against results
 
 Figures come from the run named, on the commit given. "signoff lsu_tile" is the
-whole `signoff run signoff/lsu_tile.toml --record` of the routed tile
-(`runs/signoff.csv`); "bench" is `signoff run --only lock,design,bench` of the
-level; the top's layout figures are from the flow's own reports of the runs
-named (`runs/runs.csv`). Figures of the top rest on the tile's Liberty and LEF
-views and on estimated parasitics, so they are estimates.
+whole `signoff run signoff/lsu_tile.toml --record` of the routed tile of run
+lsu_tile_restitch_b (built at e05b80c, recorded in 313b5d8), and "signoff
+lsu_top" the whole `signoff run signoff/lsu_top.toml --record` of the top of
+run lsu_top_restitch_d (built at 4a53ea9, recorded in 3089504; both in
+`runs/signoff.csv`). The top's sign-off times each tile by its Liberty view;
+"flat" figures come from `make flat-timing` on both final netlists and their
+extracted parasitics. "bench" is `signoff run --only lock,design,bench` of
+the level.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, tile | 1.25 ns, setup and hold met | setup +12.5 ps (SS), hold +9.3 ps (FF), all modes and corners | signoff lsu_tile (lsu_tile_bands_c) | a6f8af3 |
-| Core clock at SS, top | 1.25 ns | +15.9 ps and hold +0.6 ps after repair at global route; routed clean; +8.5 ps and hold -0.6 ps from the final stage run by hand on the route (flow estimate, extracted, not a sign-off figure) | lsu_top_bands_b | 44a0915 |
-| Tile outline | 2:1 rectangle | 126.36 x 63.18 um | signoff lsu_tile | a6f8af3 |
-| Tile utilization | 58% | 59.9% routed (miss); 57.86% at global route in the restitch trial | lsu_tile_bands_c | ac0e201 |
-| Tile routing layers | M1 to M6 | signals on M2 to M6, supply pins on M6 | signoff lsu_tile | a6f8af3 |
-| Tile IR drop share | 0.6% | 0.20% (VSS), 0.19% (VDD) | signoff lsu_tile | a6f8af3 |
-| Top IR drop share | 1.8% | not run (no top GDS) | | |
-| Tile cells | about 26,000 | 22,452 synthesized (depth 24, the largest allowed), 31,155 placed | signoff lsu_tile | a6f8af3 |
-| Top cells | about 16,000 | 18,671 synthesized, 29,057 routed (final stage run by hand) | lsu_top_bands_b | 44a0915 |
-| Array cells placed | about 224,000 (an estimate) | 278,297 (8 x 31,155 + 29,057), +24% | lsu_top_bands_b | 44a0915 |
-| SLVT share | at most 28% | tile 0.1%, top 0.1% | flow reports | 44a0915 |
-| Channels between tiles | at most 10 um | 6.13 um | lsu_top floorplan | 44a0915 |
-| Top outline | tiles in one column, strip to the east | 164.392 x 564.492 um, strip 34 um | lsu_top floorplan | 44a0915 |
+| Core clock at SS, tile | 1.25 ns, setup and hold met | setup +20.7 ps (SS), hold +13.8 ps (FF), all modes and corners | signoff lsu_tile (lsu_tile_restitch_b) | 313b5d8 |
+| Core clock at SS, top | 1.25 ns | setup +5.6 ps (SS), hold +1.2 ps (FF), every mode and corner, on the tile's views; flat across both levels: top +0.5 ps setup, +1.2 ps hold, tile +20.7 / +13.9 ps | signoff lsu_top (lsu_top_restitch_d); make flat-timing | 3089504 |
+| Tile outline | 2:1 rectangle | 123.66 x 61.83 um | signoff lsu_tile | 313b5d8 |
+| Tile utilization | 58% | 57.9% routed (4,309 um2 of cells and taps in 7,447 um2 of core) | lsu_tile_restitch_b | e05b80c |
+| Tile routing layers | M1 to M6 | signals on M2 to M6, supply pins on M6 | signoff lsu_tile | 313b5d8 |
+| Tile IR drop share | 0.6% | 0.39% (VSS), 0.37% (VDD) | signoff lsu_tile | 313b5d8 |
+| Top IR drop share | 1.8% | 1.47% (VSS), 1.35% (VDD_TILE), 0.82% (VDD); at 1.25 x peak with the tile's share: 2.32%, 2.15%, 1.03% against 3% | signoff lsu_top; make check-targets | 3089504 |
+| Tile cells | about 26,000 | 22,452 synthesized (depth 24, the largest allowed), 26,402 placed | signoff lsu_tile | 313b5d8 |
+| Top cells | about 16,000 | 18,671 synthesized, 28,379 placed | signoff lsu_top | 3089504 |
+| Array cells placed | about 224,000 (an estimate) | 239,595 (8 x 26,402 + 28,379), +7.0% | make check-targets | 3089504 |
+| SLVT share | at most 28% | tile 0.3%, top 0.0%, array 0.2% | make check-targets | 3089504 |
+| Channels between tiles | at most 10 um | 6.138 um | make check-targets | 3089504 |
+| Top outline | tiles in one column, strip to the east | 161.692 x 553.734 um, strip 34 um | signoff lsu_top | 3089504 |
 | Request latency | at most 5 cycles | 4 | bench lsu_top | 50ce7d5 |
 | Response latency | at most 6 cycles | 4 | bench lsu_top | 50ce7d5 |
-| Tile issue rate, four channels | at least 950 per kcycle | 1000 | signoff lsu_tile | a6f8af3 |
+| Tile issue rate, four channels | at least 950 per kcycle | 1000 | signoff lsu_tile | 313b5d8 |
 | One tile streaming alone | at least 950 per kcycle | 1000 | bench lsu_top | b2c4938 |
 | Two tiles on each bank | at least 3,800 per kcycle | 4000 | bench lsu_top | b2c4938 |
-| Power-down simulation | no unknown output, traffic resumes | pass on the earlier routed tile's netlist and the top's netlist after global routing; not run on the banded tile or a routed top | powerdown-sim | d92f1e5 |
-| Scan shift, every chain of both levels at once | every chain shifts through the clamps | pass on the earlier routed tile's netlist with the top's netlist after global routing; not run on the banded tile | scan-shift-sim-top | 8dca5d2 |
-| Coverage and mutants, tile | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_tile | a6f8af3 |
-| Clock offset, tiles to top at SS | within 30 ps | +0.3 to +23.6 ps (flow estimate at the clock tree stage); clock report on extracted parasitics not run | lsu_top_bands_b | 44a0915 |
-| Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff --only coverage,mutants | b2c4938 |
+| Power-down simulation | no unknown output, traffic resumes | pass on both final netlists | powerdown-sim (lsu_top_restitch_d) | 4a53ea9 |
+| Scan shift, every chain of both levels at once | every chain shifts through the clamps | pass on both final netlists (tile alone too) | scan-shift-sim-top, scan-shift-sim (lsu_top_restitch_d) | 4a53ea9 |
+| Coverage and mutants, tile | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_tile | 313b5d8 |
+| Clock port skew, top | 62.5 ps at each corner | 97.0 ps at SS on the isolation registers, 5 of 1,558 port registers over (miss, pending) | signoff lsu_top | 3089504 |
+| Four-state reset | no unknown control output | pass on both final netlists | reset-x-sim (lsu_top_restitch_d) | 4a53ea9 |
+| Clock offset, tiles to top at SS | within 30 ps | -11.6 to +17.9 ps on extracted parasitics (FF: +9.6 to +30.8 ps, reported only) | make clock-report (lsu_top_restitch_d) | 4a53ea9 |
+| Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_top | 3089504 |
 
 ## Building
 
@@ -68,14 +82,13 @@ Tools: Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog,
 rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. `make ci` last passed in a fresh clone with an empty HOME on
-commit 5211f55 (`.ci/run`, 12 minutes, "ci: 7 passed, 0 failed"), with the
-floorplan check passing on the banded tile and failing on both of its faults.
+commit 4a53ea9 (`.ci/run`, "ci: 7 passed, 0 failed").
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: design, bench, mutants and coverage of both levels by `signoff`, the tile through placement with its abstract, the top's synthesis, early constraint checks of both levels, and the floorplan check with its fault |
-| `make tile-final`, `make tile-abstract ABSTRACT_SOURCE=6_final` | the tile to GDS and its LEF and Liberty for SS, TT and FF |
-| `make top-top_final TOP_BUILD=build/lsu_top` | the top through routing, the timing ECO on the extracted route, fill and GDS (the ECO stage crashes for now) |
+| `make tile-final`, `make tile-abstract ABSTRACT_SOURCE=6_final` | the tile to GDS (with the threshold-flavor ECO after its route) and its LEF and Liberty for SS, TT and FF |
+| `make top-top_final TOP_BUILD=build/lsu_top` | the top through routing, the timing ECO in rounds on the extracted route, the threshold-flavor ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the constraints of every mode and the UPF of each level, from its final database, in `build/handoff/lsu_tile` and `build/handoff/lsu_top` |
 | `signoff run signoff/lsu_tile.toml` | the tile's whole sign-off |
 | `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step (hours, outside CI) |
@@ -86,32 +99,28 @@ floorplan check passing on the banded tile and failing on both of its faults.
 
 ## Open items
 
-The open items stand in `signoff/pending` with their figures:
+The open item stands in `signoff/pending` with its figure:
 
-- The routed tile is at 59.9% against 58% (`runs/lsu_tile_outline.rst`). The
-  growth is hold buffers on scan links between clock leaves. A trial that
-  stitches the chains again along the leaves after the tree cut the hold
-  buffers after the tree from 4,293 to 732 and reached 57.86% at global
-  route on a 123.66 x 61.83 um outline (`runs/lsu_tile_restitch_trial.rst`,
-  script `flow/scripts/scan_restitch.tcl`, not yet in the flow); its
-  detailed route with the present pin bands has not run.
-- The top routes clean, but its timing ECO stage (`5_3_top_eco`) inserted 32
-  buffers and then crashed in its reroute (checkConnectivity breaks, then a
-  segmentation fault), so make stops there. The top therefore has no fill,
-  GDS, sign-off run, IR drop or views from make; the final stage run by hand
-  on the route read +8.5 ps of setup and -0.6 ps of hold
-  (`runs/lsu_top_bands.rst`).
-- Flat timing (`make flat-timing`) and the clock report need the top's final
-  SPEF. The specification now bounds each tile's mean clock arrival within
-  30 ps of the top's at SS, and the clock report fails beyond it (seen to
-  fail on a tile clocked late, `make flat-timing-fault`); on extracted
-  parasitics it has not run yet.
-- The tile's views used by the top's last run were written by the abstract
-  step's own command: the route repair script, an input of the tile's
-  detailed-route stage, changed after the tile was routed, so make will route
-  the tile again (with the same result expected, since its route needed no
-  repair) before it writes views.
-- The gate-level simulations (power-down, four-state reset, scan shift) have
-  not run on the banded tile or on a routed top.
-- `make check-targets` fails on the tile's utilization and on the missing top
-  IR results.
+- Top clock port skew: the isolation registers `u_isolation_*.iso_q` are
+  clocked up to 97.0 ps after the mean of the top's port registers at SS
+  (62.5 ps allowed). The buffers that now give far clock sinks a leaf of
+  their own (`flow/scripts/clock_far_sinks.tcl`, which cured 16 clock slews
+  of up to 143 ps) hang below their leaf buffer at the end of its long wire.
+  The planned fix drives them from the leaf buffer's input net, and needs
+  the top rebuilt from its clock tree (about two hours with the sign-off).
+
+Weaknesses found and not yet mended:
+
+- `route_again` in `flow/scripts/route_repair.tcl` passes its command to
+  `tee` in braces, so its detailed route writes its report to a file named
+  `$drc_report` in the working folder, and a repair round after it would
+  read the report of the route before. Every route of these runs reached no
+  violation before a repair round was needed, so no result rests on it; the
+  fix changes an input of both levels' route stages.
+- Top hold is thin: +1.2 ps at FF in sign-off and in flat timing, and flat
+  setup inside the top +0.5 ps at SS (+5.6 ps on the tile's views).
+- Slews of 350 to 380 ps reach two tiles' `scan_in` pins, which have no
+  limit in the tile's Liberty, so neither the flow nor sign-off judges them.
+- `make signoff` has not run end to end this session: its steps were run one
+  by one (the tile's whole sign-off into `build/signoff/tile_restitch_c`,
+  so `make check-targets` and `make flat-timing` were pointed there).
