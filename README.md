@@ -29,7 +29,8 @@ on the extracted route, a threshold-flavor ECO, fill and GDS
 Its whole sign-off run passes 28 checks, among them slack in every mode and
 corner, drc, lvs, routing, electrical, ir and levels, and fails one: clock
 port skew of the eight isolation registers (97.0 ps against 62.5 ps at SS),
-listed in `signoff/pending`. Flat timing across both levels passes in every
+listed in `signoff/pending` (with that row, `signoff run signoff/lsu_top.toml
+--only clocks` reads OPEN). Flat timing across both levels passes in every
 mode at SS and FF, the clock report puts every tile within 30 ps of the
 top's mean at SS, the power-down, four-state reset and scan-shift
 simulations pass on both final netlists, and `make check-targets` passes
@@ -82,7 +83,7 @@ Tools: Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog,
 rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. `make ci` last passed in a fresh clone with an empty HOME on
-commit 4a53ea9 (`.ci/run`, "ci: 7 passed, 0 failed").
+commit c048d2f (`.ci/run`, 17 minutes, "ci: 7 passed, 0 failed").
 
 | Command | What it does |
 |---|---|
