@@ -47,6 +47,20 @@ proc far_sink_groups {net reach radius} {
   return $groups
 }
 
+# The net at the input of a leaf net's driver
+proc leaf_input_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
 proc split_far_sinks {reach radius report_file} {
 set split_report [open $report_file w]
 set split 0
@@ -69,6 +83,23 @@ foreach net [[ord::get_db_block] getNets] {
     set cy [expr {double($sy) / [llength $group] / $dbu}]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $pins -location [list $cx $cy] \
       -buffer_name clock_far_$split
+    # The new buffer is a sibling of the leaf buffer, not its child: its
+    # input moves to the leaf buffer's own input net, so that its sinks see
+    # one buffer, as the leaf's other sinks do. Hung below the leaf, the
+    # isolation registers came 97 ps after the top's port registers' mean
+    # at SS (run lsu_top_restitch_d).
+    set parent_net [leaf_input_net $net]
+    if {$parent_net ne "NULL"} {
+      set far ""
+      foreach iterm [[[lindex $group 0 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set far [$iterm getInst]
+        }
+      }
+      set input [$far findITerm A]
+      $input disconnect
+      $input connect $parent_net
+    }
     puts $split_report [format "%s: %d sinks at %.1f %.1f um" [$net getName] [llength $group] $cx $cy]
     incr split
   }
