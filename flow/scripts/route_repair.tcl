@@ -19,11 +19,13 @@ proc violation_nets {drc_report} {
 
 # An incremental route can stop on a pin of a net that it did not touch
 # (DRT-1231). That net loses its wires as well, and the route starts again.
+# tee evaluates its command without substitution, so the command is built as
+# a list: given in braces, the report went to a file named "$drc_report".
 proc route_again {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 8} {incr attempt} {
     set log ""
-    if {![catch {tee -variable log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]} {
+    if {![catch {tee -variable log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]} {
       return
     }
     if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
