@@ -103,12 +103,13 @@ clock-report: flat-netlists
 # Faults
 # A netlist that is missing, a top SPEF estimated from placement outside a
 # development run, one tile copy without its SPEF, a functional clock 20%
-# faster than the specification, and one tile clocked 100 ps late. Each must
+# faster than the specification, one tile clocked 100 ps late, and a slew
+# limit of 150 ps on the whole design. Each must
 # stop its script with its own message.
 FLAT_FAULT_OUT := $(FLAT_OUT)/fault
 FLAT_FAULT_COPIES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6
 
-.PHONY: flat-fault-copy flat-fault-clock flat-fault-offset
+.PHONY: flat-fault-copy flat-fault-clock flat-fault-offset flat-fault-slew
 
 flat-timing-fault: flat-netlists
 	@rm -rf $(FLAT_FAULT_OUT)
@@ -118,18 +119,21 @@ flat-timing-fault: flat-netlists
 	printf '*SPEF "ieee 1481-1999"\n*DESIGN "lsu_top"\n*DATE "11:11:11 Fri 11 11, 1111"\n' > $(FLAT_FAULT_OUT)/estimated.spef
 	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/estimated FLAT_DEVELOPMENT=0 TOP_SPEF=$(FLAT_FAULT_OUT)/estimated.spef flat-session-func_SS
 	grep -q "^FAIL .*estimated.spef holds parasitics estimated from placement" $(FLAT_FAULT_OUT)/estimated/func_SS/log.txt
-	$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-fault-copy flat-fault-clock
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-fault-copy flat-fault-clock flat-fault-slew
 	$(MAKE) --no-print-directory flat-fault-offset
 	grep -q "^FAIL core_clk at SS: tiles' mean arrival beyond 30.0 ps of the top's: u_tile_3 +" $(FLAT_FAULT_OUT)/offset/clock_SS/log.txt
 	grep -q "^FAIL annotation: .* drivers with loads lack parasitics" $(FLAT_FAULT_OUT)/copy/clock_SS/log.txt
 	grep -q "u_tile_7/" $(FLAT_FAULT_OUT)/copy/clock_SS/log.txt
 	grep -q "^FAIL func SS: setup WNS -" $(FLAT_FAULT_OUT)/clock/func_SS/log.txt
-	@echo "flat-timing-fault: all five faults stopped their scripts"
+	grep -q "^FAIL func SS: [0-9]* pins over their slew limit" $(FLAT_FAULT_OUT)/slew/func_SS/log.txt
+	@echo "flat-timing-fault: all six faults stopped their scripts"
 
 flat-fault-copy:
 	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/copy FLAT_SPEF_COPIES="$(FLAT_FAULT_COPIES)" flat-clock-SS
 
 flat-fault-clock:
 	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/clock FLAT_SDC_func=tests/faults/flat_func_fast_clock.sdc flat-session-func_SS
+flat-fault-slew:
+	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/slew FLAT_SDC_func=tests/faults/flat_func_tight_slew.sdc flat-session-func_SS
 flat-fault-offset:
 	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/offset FLAT_SDC_func=tests/faults/flat_func_late_tile_clock.sdc flat-clock-SS

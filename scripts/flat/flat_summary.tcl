@@ -113,6 +113,15 @@ foreach session $sessions {
   }
 }
 
+lappend lines "" "Electrical limits in the flat view, every pin against its cell's Liberty limit:"
+lappend lines [format "%-16s %9s %10s %10s %11s" Session "Slew over" "Slew slack" "Cap over" "Cap slack"]
+foreach session $sessions {
+  if {![dict exists $figures $session slew_violations]} continue
+  set row [dict get $figures $session]
+  lappend lines [format "%-16s %9s %7s ps %10s %8s fF" $session [dict get $row slew_violations] \
+    [dict get $row slew_slack_ps] [dict get $row capacitance_violations] [dict get $row capacitance_slack_ff]]
+}
+
 lappend lines "" "Port budgets count from the mean core_clk arrival over the registers of both levels:"
 foreach session $sessions {
   if {[dict exists $figures $session core_clk_mean_ps]} {

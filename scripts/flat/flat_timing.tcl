@@ -101,6 +101,19 @@ foreach {check side} {setup max hold min} {
     -fields {slew capacitance fanout} -digits 1 > $output/$check.rpt
 }
 
+# Electrical limits across the hierarchy
+# A tile's Liberty view carries no slew limit on its input pins, so neither
+# the top's flow nor its sign-off judges the slew that reaches a tile's pins.
+# In the flat view every net ends on the kit's own cells, whose Liberty
+# limits apply, with the constraints' own where they are tighter.
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $output/limits.rpt
+report_check_types -max_slew -max_capacitance -digits 1 >> $output/limits.rpt
+dict set figures slew_violations [sta::max_slew_violation_count]
+dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+# These two return the constraints' user units, ps and fF.
+dict set figures slew_slack_ps [format %.1f [sta::max_slew_check_slack]]
+dict set figures capacitance_slack_ff [format %.1f [sta::max_capacitance_check_slack]]
+
 # Figures
 set channel [open $output/figures.txt w]
 dict for {key value} $figures {
@@ -115,6 +128,11 @@ set failures {}
 foreach check {setup hold} {
   if {$worst_slack($check) < 0} {
     lappend failures "$check WNS [dict get $figures ${check}_wns_ps] ps at [dict get $figures ${check}_violations] endpoints"
+  }
+}
+foreach {limit key} {slew slew_violations capacitance capacitance_violations} {
+  if {[dict get $figures $key] > 0} {
+    lappend failures "[dict get $figures $key] pins over their $limit limit (all in $output/limits.rpt)"
   }
 }
 if {[llength $failures]} {
