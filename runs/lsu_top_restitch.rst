@@ -105,3 +105,51 @@ mean at SS (663.3 ps), +9.6 to +30.8 ps at FF. ``powerdown-sim``,
 ``reset-x-sim``, ``scan-shift-sim``, ``scan-shift-sim-top`` (708 s) and
 ``upf-check`` passed on the hand-off netlists of both levels, and
 ``make check-targets`` passed every target (array 239,595 cells, +7.0%).
+
+Run lsu_top_restitch_e (commit cb495af)
+---------------------------------------
+
+The far-sink buffers of run d are driven from their leaf buffer's input net
+instead of from the leaf, so that their sinks see one buffer, as the leaf's
+own sinks do. The stages from the clock tree on ran again through make::
+
+    4_top_cts              wns +17.9  hold +9.8   48 far-sink buffers
+    5_1_top_global_route   before repair +4.4 / -7.9; round 2 on the new
+                           routes +9.0 / +10.1, no overflow
+    5_2_top_detailed_route violations 10,067, 1,454, 898, 26, 3, 3, 0;
+                           25.7 min on 8 threads, peak 16.3 GB
+    5_3_top_eco            round 0 +9.8 / -7.4, 99 pins within 3% of a limit;
+                           round 1 +0.8 / +4.6, 3 pins; round 2 +10.2 / +6.5,
+                           margins met
+    5_4_top_eco_vt         nothing to swap
+    6_top_final            wns +10.2, hold +6.5; 27,367 cells (tiles, taps
+                           and fill aside), 6 SLVT; GDS
+
+``signoff run signoff/lsu_top.toml --record -j 8``: SIGNOFF OPEN, 28 checks
+passed, clocks open on the pending row::
+
+    slack        setup +2.6 ps (SS), hold +6.5 ps (FF), every mode
+    ir           VSS 1.44%, VDD_TILE 1.35%, VDD 0.77% (at most 1.8%)
+    drc          0 judged markers
+    clocks       port_skew/{func,tiles_off}/{SS,TT}/core_clk:
+                 u_isolation_3.iso_q at 746.0 ps against a mean of 668.8 ps
+                 at SS, 77.2 ps (62.5 allowed), 68.0 ps at TT; 1 of 1,558
+                 port registers over
+
+``make flat-timing`` failed in func at SS: setup -18.4 ps at 28 endpoints,
+all from ``u_isolation_0.iso_q`` into tile 0's ``req_addr`` registers. In
+the flat view that register is clocked at 750.0 ps (SS, late), 94 ps of it
+in the far-sink buffer ``clock_far_288882`` and the 93 um of wire to its
+input from the tree node ``clkbuf_4_1_0_core_clk_regs``. Every other mode
+and corner passed; hold +6.5 ps at FF. No pin was over its slew or load
+limit in the flat view (slew slack 21.2 ps at SS).
+
+The buffers sat at their sinks' centre and took their input from a tree
+node 50 to 120 um away, so the wire that run d had below the leaf buffer
+came above it instead. At the tree stage the placement estimate had read
+-11 to +55 ps for the isolation registers, against +77 to +87 ps after
+routing. The tree stage now moves each far group onto the nearest leaf of
+its tree when that leaf's buffer lies within 25 um (46 of 48 groups), and
+otherwise buffers it beside that nearest leaf buffer, from the buffer's own
+input net (2 groups, both at the foot of the strip by tile 0). The
+estimate then reads -13 to +21 ps for the isolation registers.
