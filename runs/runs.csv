@@ -52,3 +52,7 @@ lsu_tile_restitch_b,lsu_tile,5_1_global_route,8.6,0.0,14.1,0,,,e05b80c,chains st
 lsu_tile_restitch_b,lsu_tile,5_2_detailed_route,,,,,0,,e05b80c,violations 10316 1486 1012 26 1 1 0; 48.6 min on 8 threads
 lsu_tile_restitch_b,lsu_tile,5_3_eco,18.5,0.0,13.8,,,,e05b80c,one register (free_data[50] SDFHx4) swapped to LVT for a net 4.4 ps over the 320 ps slew limit at SS
 lsu_tile_restitch_b,lsu_tile,6_final,18.5,0.0,13.8,,,4309,e05b80c,26402 cells; 57.9%; 69 SLVT; signoff lsu_tile SIGNOFF PASS (setup +20.7 ps SS, hold +13.8 ps FF, IR 0.37/0.39%)
+lsu_top_restitch_d,lsu_top,6_top_final,14.5,0.0,6.1,0,0,,4a53ea9,far-sink buffers below their leaf; 28379 cells; signoff lsu_top SIGNOFF FAIL on port skew (97.0 ps at SS); setup +5.6 ps hold +1.2 ps
+lsu_top_restitch_e,lsu_top,5_1_top_global_route,9.0,0.0,10.1,0,,,cb495af,far-sink buffers driven from their leaf buffer's input net
+lsu_top_restitch_e,lsu_top,5_2_top_detailed_route,,,,,0,,cb495af,violations 10067 1454 898 26 3 3 0; 25.7 min on 8 threads
+lsu_top_restitch_e,lsu_top,6_top_final,10.2,0.0,6.5,,,3796,cb495af,27367 cells; signoff lsu_top SIGNOFF OPEN on port skew (77.2 ps at SS); setup +2.6 ps hold +6.5 ps; flat func SS -18.4 ps
