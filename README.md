@@ -102,26 +102,42 @@ commit c048d2f (`.ci/run`, 17 minutes, "ci: 7 passed, 0 failed").
 
 The open item stands in `signoff/pending` with its figure:
 
-- Top clock port skew: the isolation registers `u_isolation_*.iso_q` are
-  clocked up to 97.0 ps after the mean of the top's port registers at SS
-  (62.5 ps allowed). The buffers that now give far clock sinks a leaf of
-  their own (`flow/scripts/clock_far_sinks.tcl`, which cured 16 clock slews
-  of up to 143 ps) hang below their leaf buffer at the end of its long wire.
-  The planned fix drives them from the leaf buffer's input net, and needs
-  the top rebuilt from its clock tree (about two hours with the sign-off).
+- Top clock port skew. Run lsu_top_restitch_d missed it by 97.0 ps at SS.
+  Run lsu_top_restitch_e, built at cb495af, moved the far-sink buffers' input
+  to the leaf buffer's input net. Its whole sign-off (--record, 28 checks
+  passed) still read 77.2 ps on `u_isolation_3.iso_q`, against 62.5 ps
+  allowed. Flat timing failed func at SS by -18.4 ps, because the same late
+  clock reaches `u_isolation_0.iso_q` (`runs/lsu_top_restitch.rst`).
+- Run lsu_top_restitch_f (commit 446af1f) moves each far sink group onto the
+  nearest leaf of its tree. After its detailed route, at SS on extracted
+  parasitics, every core_clk register of the top reads -28 to +24 ps from
+  their mean, the isolation registers -14 to +21 ps. Its ECO ended at
+  +11.5 ps setup and +6.0 ps hold after three rounds. The threshold-flavor
+  stage then stopped the flow: the output port `scan_out[32]` has a 332 ps
+  slew against the flow's design-wide 320 ps. Its port buffer
+  `scan_out_buffer_32` was placed 340 um from the port, at the top edge,
+  and the last repeater lies 210 um away. repair_design did not mend it in
+  any of the three rounds. Run f has no make result past the ECO.
+  A sign-off run was started by hand on its fill and GDS, written outside
+  make, into `build/signoff/lsu_top_f_probe`. It had not finished when this
+  was written. Fixing the slew needs the port buffers held at their ports
+  after placement, and then the top rebuilt from placement.
+- `make signoff` was started in a fresh clone. It was restarted at 446af1f
+  after the tile's steps had passed (tile-final 63 min, byte-identical to
+  run lsu_tile_restitch_b). Its top-final step meets the same stop at the
+  threshold-flavor stage, so it cannot pass at this commit.
 
 Weaknesses found and not yet mended:
 
-- `route_again` in `flow/scripts/route_repair.tcl` passes its command to
-  `tee` in braces, so its detailed route writes its report to a file named
-  `$drc_report` in the working folder, and a repair round after it would
-  read the report of the route before. Every route of these runs reached no
-  violation before a repair round was needed, so no result rests on it; the
-  fix changes an input of both levels' route stages.
 - Top hold is thin: +1.2 ps at FF in sign-off and in flat timing, and flat
   setup inside the top +0.5 ps at SS (+5.6 ps on the tile's views).
-- Slews of 350 to 380 ps reach two tiles' `scan_in` pins, which have no
-  limit in the tile's Liberty, so neither the flow nor sign-off judges them.
-- `make signoff` has not run end to end this session: its steps were run one
-  by one (the tile's whole sign-off into `build/signoff/tile_restitch_c`,
-  so `make check-targets` and `make flat-timing` were pointed there).
+- A tile's Liberty view carries no slew limit on its input pins, so the
+  top's sign-off does not judge the slew that reaches a tile's pins (the
+  top's ECO judges them against a design-wide limit). `make flat-timing`
+  now judges every pin of the flat view against its cell's own limit; on
+  run lsu_top_restitch_d's final netlists (func at SS) no pin was over,
+  with 19.8 ps of slew slack left. The tiles' `scan_in` pins read 254 ps at
+  most there (the top's extracted SPEF on the tile's SS view). The figure of
+  350 to 380 ps at two `scan_in` pins, listed here before, was not found
+  again on that run, and its source is not known.
+- `make signoff` has not passed end to end: see the open items.
