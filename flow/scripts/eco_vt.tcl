@@ -104,7 +104,12 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set drivers {}
   foreach name $pins {
-    set net [get_nets -of_objects [get_pins $name]]
+    # a violator is a cell pin or a port of the design
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+      set object [get_ports $name]
+    }
+    set net [get_nets -of_objects $object]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
