@@ -153,3 +153,38 @@ its tree when that leaf's buffer lies within 25 um (46 of 48 groups), and
 otherwise buffers it beside that nearest leaf buffer, from the buffer's own
 input net (2 groups, both at the foot of the strip by tile 0). The
 estimate then reads -13 to +21 ps for the isolation registers.
+
+Run lsu_top_restitch_f (commit 446af1f)
+---------------------------------------
+
+The tree stage as described above. The stages from the clock tree on ran
+again through make::
+
+    4_top_cts              wns +20.7  hold +10.4
+    5_1_top_global_route   after repair +11.4 / +9.2, no overflow
+    5_2_top_detailed_route routed, no violation left
+    5_3_top_eco            round 0 +4.4 / +4.4; round 1 +11.9 / +2.9;
+                           round 2 +12.3 / +1.8; round 3 +11.5 / +6.0,
+                           "margins not met after 3 rounds": the output
+                           port scan_out[32] was within 3% of its slew
+                           limit in every round
+    5_4_top_eco_vt         stopped: scan_out[32] at 332.3 ps against the
+                           flow's design-wide 320 ps at SS, and the stage
+                           failed to look the port up as a pin
+
+On the extracted route at SS the top's core_clk registers read -28 to
++24 ps from their mean, and the isolation registers -14 to +21 ps, so the
+tree change cured the late isolation clocks. The failing net runs from
+``u_crossbar`` through the port buffer ``scan_out_buffer_32`` (at 158.4,
+214.7 um) and two long-wire buffers, the last at 150.6, 345.1 um, to the
+port at the north edge (137.3, 553.65 um): 210 um of M5 with 32.5 fF and no
+repeater. The kit's cells carry their 320 ps limit on their own pins, but
+the ports had none in the flow's constraints, so repair at placement and at
+global route never saw the slew at the port; the ECO, which sets the limit
+design-wide, did not mend it either. A fill and GDS written by hand outside
+make from the ECO's database are not a result of the flow and were not
+kept.
+
+Commit 8112321 sets the 320 ps limit design-wide in the top's flow
+constraints, so that every repair from global placement on sees the ports'
+slews, and lets the threshold-flavor stage find a port's driver.

@@ -56,3 +56,4 @@ lsu_top_restitch_d,lsu_top,6_top_final,14.5,0.0,6.1,0,0,,4a53ea9,far-sink buffer
 lsu_top_restitch_e,lsu_top,5_1_top_global_route,9.0,0.0,10.1,0,,,cb495af,far-sink buffers driven from their leaf buffer's input net
 lsu_top_restitch_e,lsu_top,5_2_top_detailed_route,,,,,0,,cb495af,violations 10067 1454 898 26 3 3 0; 25.7 min on 8 threads
 lsu_top_restitch_e,lsu_top,6_top_final,10.2,0.0,6.5,,,3796,cb495af,27367 cells; signoff lsu_top SIGNOFF OPEN on port skew (77.2 ps at SS); setup +2.6 ps hold +6.5 ps; flat func SS -18.4 ps
+lsu_top_restitch_f,lsu_top,5_3_top_eco,11.5,,6.0,0,,,446af1f,far sink groups moved onto the nearest leaf; after route at SS isolation registers -14 to +21 ps from the mean; 5_4_top_eco_vt stopped on scan_out[32] slew 332.3 ps against 320 ps
