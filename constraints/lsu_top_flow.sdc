@@ -21,13 +21,3 @@ eval $functional
 set_input_delay -clock core_clk -max 600 [get_ports scan_en]
 set_input_delay -clock core_clk -min 0 [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-
-# Design-wide slew limit
-# The kit's cells carry their 320 ps limit on their own pins, but the ports
-# have none, so placement and routing repair never saw the slew at a port.
-# In run lsu_top_restitch_f the last 210 um of the scan_out[32] net, from a
-# long-wire buffer to its port at the north edge, reached 332 ps at SS after
-# the detailed route, and no repair round mended it. With the limit set here
-# every repair from global placement on sees the ports' slews, and the tile's
-# pins, which have no limit in the tile's Liberty, against the same figure.
-set_max_transition 320 [current_design]

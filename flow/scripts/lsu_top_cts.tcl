@@ -33,6 +33,8 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 check_constraints $build/reports/4_top_cts_checks.txt
+# The ports' slew limit, as in placement
+set_max_transition 320 [current_design]
 estimate_parasitics -placement
 
 # Tile clock pins against the top's registers

@@ -7,6 +7,8 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
+# The ports' slew limit, as in placement
+set_max_transition 320 [current_design]
 source $platform/setRC.tcl
 
 # Signals route on M2 to M7 and the clocks on M4 to M7. Over the tiles only

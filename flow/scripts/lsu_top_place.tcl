@@ -10,6 +10,20 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 read_constraints $::env(SDC_FLOW)
 check_constraints $build/reports/3_top_place_checks.txt
 
+# Design-wide slew limit for repair
+# The kit's cells carry their 320 ps limit on their own pins, but the ports
+# have none, so repair never saw the slew at a port: in run
+# lsu_top_restitch_f the last 210 um of the scan_out[32] net, from a
+# long-wire buffer to its port at the north edge, reached 332 ps at SS after
+# the detailed route. The limit is set here, from placement repair on, and
+# not in the flow's constraints: global placement reads those, and in run
+# lsu_top_restitch_g, whose global placement read the limit there, cells
+# crowded into the east end of the channel between tiles 1 and 2 (207 cells
+# in 8 by 18 um), where the global route was left with 135 overflows. The
+# tile's pins, which have no limit in the tile's Liberty, are judged against
+# the same figure.
+set_max_transition 320 [current_design]
+
 # Repair
 # SLVT is opened to setup repair only, for the clamps, port buffers and the
 # bank arbiters' round trip that LVT cannot close.
