@@ -24,6 +24,57 @@ check_constraints $build/reports/3_top_place_checks.txt
 # the same figure.
 set_max_transition 320 [current_design]
 
+# Output port buffers at their ports
+# Global placement leaves an output port's buffer where its timing pulls it,
+# which for the last chains' scan_out ports at the north edge is by their
+# last scan register: in runs lsu_top_restitch_f and _h, scan_out_buffer_32
+# to _35 lay 88 to 360 um from their ports, and the net from the last
+# long-wire buffer to the port reached 332 ps (f, after the detailed route)
+# and 403 ps (h, at global route) at SS, which no repair round mended. A
+# buffer more than 50 um from its port moves beside it, inside the core, so
+# that the long wire ends on the buffer's input, whose Liberty limit repair
+# honours, and the port sees a few um of wire. Legalization below puts it
+# on a site. The moves are listed in reports/3_top_place_port_buffers.txt.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moves [open $build/reports/3_top_place_port_buffers.txt w]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set port [$bterm getBBox]
+  set px [expr {([$port xMin] + [$port xMax]) / 2}]
+  set py [expr {([$port yMin] + [$port yMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$distance <= 50 * $dbu} {
+      continue
+    }
+    set x [expr {min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($py - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    puts $moves [format "%s %s: %.1f um from its port, moved from %.3f %.3f to %.3f %.3f" \
+      [$inst getName] [$bterm getName] [expr {double($distance) / $dbu}] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts $moves "moved $moved port buffers"
+close $moves
+puts "moved $moved port buffers to their ports"
+
 # Repair
 # SLVT is opened to setup repair only, for the clamps, port buffers and the
 # bank arbiters' round trip that LVT cannot close.
