@@ -188,3 +188,25 @@ kept.
 Commit 8112321 sets the 320 ps limit design-wide in the top's flow
 constraints, so that every repair from global placement on sees the ports'
 slews, and lets the threshold-flavor stage find a port's driver.
+
+Runs lsu_top_restitch_g and _h (commits 8112321 and 3de218a)
+-------------------------------------------------------------
+
+Run g set the limit in the flow's constraints, which global placement also
+reads. Its placement differed from run f's: 207 cells crowded into the east
+end of the channel between tiles 1 and 2 (x 122 to 130 um, y 132 to
+150 um), and the global route stopped with 135 overflows there (GRT-0116).
+Run h set the limit from placement repair on instead, so that global
+placement read run f's constraints again. It routed globally with no
+overflow at +2.9 ps setup and +6.6 ps hold. On its global-route parasitics
+at SS, scan_out[32], [33] and [34] read 403, 402 and 402 ps: repair, with the
+limit set, had again left the last 208 um from a long-wire buffer to each
+port without a repeater. Their port buffers lay 245 to 360 um from the
+ports, by the last registers of their chains. Run h was stopped at its
+detailed route.
+
+Commit 97a88e2 moves an output port's buffer beside its port at the
+placement stage when global placement left it more than 50 um away: the
+four scan_out buffers of the north edge, 88 to 360 um away, and no other
+output port's (the next is 48.8 um). The long wire then ends on the
+buffer's input, whose Liberty limit repair honours.

@@ -57,3 +57,5 @@ lsu_top_restitch_e,lsu_top,5_1_top_global_route,9.0,0.0,10.1,0,,,cb495af,far-sin
 lsu_top_restitch_e,lsu_top,5_2_top_detailed_route,,,,,0,,cb495af,violations 10067 1454 898 26 3 3 0; 25.7 min on 8 threads
 lsu_top_restitch_e,lsu_top,6_top_final,10.2,0.0,6.5,,,3796,cb495af,27367 cells; signoff lsu_top SIGNOFF OPEN on port skew (77.2 ps at SS); setup +2.6 ps hold +6.5 ps; flat func SS -18.4 ps
 lsu_top_restitch_f,lsu_top,5_3_top_eco,11.5,,6.0,0,,,446af1f,far sink groups moved onto the nearest leaf; after route at SS isolation registers -14 to +21 ps from the mean; 5_4_top_eco_vt stopped on scan_out[32] slew 332.3 ps against 320 ps
+lsu_top_restitch_g,lsu_top,5_1_top_global_route,,,,135,,,8112321,320 ps slew limit in the flow constraints read by global placement; 207 cells crowded into the east end of the channel between tiles 1 and 2; global route stopped with 135 overflows (GRT-0116)
+lsu_top_restitch_h,lsu_top,5_1_top_global_route,2.9,0.0,6.6,0,,,3de218a,limit set from placement repair on; scan_out[32] to [34] at 403 ps at SS on global-route parasitics (their port buffers 245 to 360 um from the ports); stopped by hand
