@@ -210,3 +210,82 @@ placement stage when global placement left it more than 50 um away: the
 four scan_out buffers of the north edge, 88 to 360 um away, and no other
 output port's (the next is 48.8 um). The long wire then ends on the
 buffer's input, whose Liberty limit repair honours.
+
+Run lsu_top_restitch_i (commit 97a88e2)
+---------------------------------------
+
+Built by ``make signoff`` in a fresh clone whose build folder began
+empty. Its tile steps ran at e7a0da3 (no input of the tile has changed
+since) and gave run lsu_tile_restitch_b's figures again: +18.5 ps, hold
++13.8 ps, 26,402 cells, one register swapped to LVT. The top ran at
+97a88e2, from the stages that runs g and h had left in that folder whose
+inputs were unchanged (synthesis to global placement and scan stitching);
+its top-final step took 107 minutes on 8 threads::
+
+    3_top_place            4 port buffers moved to their ports (88 to
+                           360 um); repair inserted 100 buffers on 50 nets
+                           over a slew limit; wns +72.1; 23,424 cells
+    4_top_cts              wns +15.9  hold +9.2; 47 far-sink groups moved
+                           or buffered; 3,234 hold buffers
+    5_1_top_global_route   before repair -5.4 / +1.5; round 2 on the new
+                           routes +7.9 / +9.6, no overflow; no pin or port
+                           over 320 ps at SS
+    5_2_top_detailed_route violations 10,244, 1,542, 968, 44, 6, ... 1, 0;
+                           31.0 min on 8 threads, peak 16.4 GB
+    5_3_top_eco            round 0 +9.1 / -4.3, 76 pins within 3% of a
+                           limit; round 1 -0.9 / +6.3, none; round 2
+                           +21.9 / +6.9, margins met
+    5_4_top_eco_vt         nothing to swap, no pin over a limit
+    6_top_final            wns +21.9, hold +6.9; 27,433 cells (tiles,
+                           taps and fill aside), 4 SLVT; GDS
+
+Round 1's worst path ran from ``bank_req_ready[0]`` through three hold
+buffers that round 0 had added into ``bank_req_addr[35]``; round 2 mended
+it.
+
+``make clock-report`` on the final netlists and extracted parasitics: the
+top's core_clk registers at SS from 642.6 to 683.8 ps (mean 660.0 ps), the
+tiles' means -7.9 to +24.5 ps from it (within 30 ps); at FF +17.4 to
++29.7 ps, reported only.
+
+``make flat-timing`` fails two of its six sessions at SS:
+
+    func       SS  setup -5.0 ps at 25 endpoints: u_isolation_0.iso_q into
+                   tile 0's req_addr registers, through the clamp enable's
+                   buffer tree (a BUFx2 drives 51 loads, 174 ps at 201 ps
+                   slew); the launch is clocked at 727.6 ps and the
+                   capture at 600.4 ps
+    tiles_off  SS  setup -1.5 ps at 3 endpoints: bank_req_ready[0] into
+                   bank_req_addr[35], inside the top (+21.9 ps on the
+                   tile's views in the top's own report)
+
+Every other session passes: hold +6.9 ps at FF inside the top, +11.6 ps
+between the levels; no pin over its slew or load limit (slew slack 14.7 ps,
+load 5.2 fF at SS).
+
+Sign-off of run lsu_top_restitch_i
+----------------------------------
+
+``signoff run signoff/lsu_top.toml --record -j 7``, after the pending row
+for port skew was removed (commit 3184846)::
+
+    SIGNOFF PASS lsu_top: 29 passed; not applicable: frozen, antenna,
+                 rebuilt, faults, record
+    slack        setup +13.6 ps (func and tiles_off, SS), hold +6.9 ps (FF)
+    clocks       port_skew core_clk 23.8 ps at SS (u_isolation_0.iso_q at
+                 683.8 ps, mean 660.0 ps), 23.2 ps at TT and FF; 0 of 1,558
+                 port registers over; clock slew 35.4 ps at TT (60 allowed)
+    ir           VDD_TILE 1.35%, VSS 1.30%, VDD 0.76% (at most 1.8%)
+    drc          0 judged markers
+    size         27,433 cells placed, 18,671 synthesized; power 78.7 mW
+
+The release run's own sign-off step, at 97a88e2, still held that row, and
+read SIGNOFF FAIL on it alone ("nothing fails under the pending row ...:
+remove the row"), with the same figures and 29 checks passed.
+
+``make check-targets`` on both sign-off reports: every target passes; the
+array holds 238,649 cells (8 x 26,402 + 27,433), +6.5% on the estimate;
+static drop at 1.25 times the peak with the tile's share: VDD_TILE 2.15%,
+VSS 2.11%, VDD 0.95% (at most 3%). ``powerdown-sim``, ``reset-x-sim``,
+``scan-shift-sim``, ``scan-shift-sim-top`` and ``upf-check`` passed on the
+hand-off netlists of both levels.

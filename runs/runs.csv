@@ -59,3 +59,6 @@ lsu_top_restitch_e,lsu_top,6_top_final,10.2,0.0,6.5,,,3796,cb495af,27367 cells; 
 lsu_top_restitch_f,lsu_top,5_3_top_eco,11.5,,6.0,0,,,446af1f,far sink groups moved onto the nearest leaf; after route at SS isolation registers -14 to +21 ps from the mean; 5_4_top_eco_vt stopped on scan_out[32] slew 332.3 ps against 320 ps
 lsu_top_restitch_g,lsu_top,5_1_top_global_route,,,,135,,,8112321,320 ps slew limit in the flow constraints read by global placement; 207 cells crowded into the east end of the channel between tiles 1 and 2; global route stopped with 135 overflows (GRT-0116)
 lsu_top_restitch_h,lsu_top,5_1_top_global_route,2.9,0.0,6.6,0,,,3de218a,limit set from placement repair on; scan_out[32] to [34] at 403 ps at SS on global-route parasitics (their port buffers 245 to 360 um from the ports); stopped by hand
+lsu_top_restitch_i,lsu_top,5_1_top_global_route,7.9,0.0,9.6,0,,,97a88e2,four scan_out port buffers moved to their ports at placement; no pin or port over 320 ps at SS
+lsu_top_restitch_i,lsu_top,5_2_top_detailed_route,,,,,0,,97a88e2,violations 10244 1542 968 44 6 ... 1 0; 31.0 min on 8 threads
+lsu_top_restitch_i,lsu_top,6_top_final,21.9,0.0,6.9,,,3804,97a88e2,27433 cells; ECO margins met in round 2; signoff lsu_top setup +13.6 ps hold +6.9 ps port skew 23.8 ps at SS; flat func SS -5.0 ps and tiles_off SS -1.5 ps
