@@ -289,3 +289,33 @@ static drop at 1.25 times the peak with the tile's share: VDD_TILE 2.15%,
 VSS 2.11%, VDD 0.95% (at most 3%). ``powerdown-sim``, ``reset-x-sim``,
 ``scan-shift-sim``, ``scan-shift-sim-top`` and ``upf-check`` passed on the
 hand-off netlists of both levels.
+
+Release run (make signoff)
+--------------------------
+
+A fresh clone with an empty build folder. ``make tile-final`` and ``make
+tile-abstract ABSTRACT_SOURCE=6_final`` ran first, on 8 threads at
+e7a0da3; ``make signoff`` then ran at 97a88e2, so that its tile steps found
+the tile up to date (0 min). Its step results::
+
+    PASS  tile-final            0 min
+    PASS  tile-abstract         0 min
+    PASS  top-final           107 min
+    PASS  top-bumps             0 min
+    PASS  handoff-tile          0 min
+    PASS  handoff-top           2 min
+    PASS  signoff-lsu_tile      8 min
+    FAIL  signoff-lsu_top      37 min
+    PASS  scan-shift-sim        0 min
+    PASS  scan-shift-sim-top   15 min
+    PASS  reset-x-sim           3 min
+    PASS  powerdown-sim         6 min
+    PASS  upf-check             0 min
+    FAIL  flat-timing           9 min
+    PASS  clock-report          2 min
+    FAIL  check-targets         0 min
+    signoff: 13 passed, 3 failed
+
+signoff-lsu_top failed only on the stale pending row (see above);
+flat-timing failed func and tiles_off at SS with the figures of run i
+above; check-targets did not run, since it needs signoff-lsu_top to pass.
