@@ -85,8 +85,9 @@ Tools: Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog,
 rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. `make ci` last passed in a fresh clone with an empty HOME on
-commit 3184846 (`.ci/run`, 15 minutes, "ci: 7 passed, 0 failed"); the
-commits after it change only records and documents.
+commit 2ddbce2 (`.ci/run`, 15 minutes, "ci: 7 passed, 0 failed"), with
+the flat-timing rows in `signoff/pending`; the commits after it change only
+records and documents.
 
 | Command | What it does |
 |---|---|
