@@ -33,3 +33,9 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_requests_per_kcycle"
 min = 950
+
+# Outline at RTL freeze: the specification's 123.66 x 61.83 um die, which
+# its cells fill to 58% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 7650
