@@ -85,9 +85,10 @@ Tools: Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog,
 rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. `make ci` last passed in a fresh clone with an empty HOME on
-commit 2ddbce2 (`.ci/run`, 15 minutes, "ci: 7 passed, 0 failed"), with
-the flat-timing rows in `signoff/pending`; the commits after it change only
-records and documents.
+commit 2ddbce2 (`.ci/run`, 15 minutes), with the flat-timing rows in
+`signoff/pending`. Its last line was a fixed text then. It now counts the PASS
+and FAIL records that its seven steps leave in `build/ci` and exits non-zero
+when one of them failed. `make ci` has not been run since that change.
 
 | Command | What it does |
 |---|---|
