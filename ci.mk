@@ -79,14 +79,14 @@ ci-floorplan:
 ci-floorplan-checks:
 	$(MAKE) tile-check_floorplan
 	DB=build/lsu_tile/3_place.odb OUTPUT_DB=$(CI_OUT)/misplaced_pin.odb \
-	  openroad -no_init -no_splash -exit tests/faults/misplace_tile_pin.tcl
+	  openroad -no_init -no_splash -exit tests/cases/misplace_tile_pin.tcl
 	if DB=$(CI_OUT)/misplaced_pin.odb openroad -no_init -no_splash -exit \
 	     scripts/check_lsu_tile_floorplan.tcl > $(CI_OUT)/misplaced_pin.log 2>&1; then \
 	  echo "floorplan check passed a tile with a pin on the wrong edge"; exit 1; \
 	fi
 	grep "FAIL pin out_valid.* on the west edge" $(CI_OUT)/misplaced_pin.log
 	DB=build/lsu_tile/3_place.odb OUTPUT_DB=$(CI_OUT)/no_pin_band.odb \
-	  openroad -no_init -no_splash -exit tests/faults/drop_pin_band.tcl
+	  openroad -no_init -no_splash -exit tests/cases/drop_pin_band.tcl
 	if DB=$(CI_OUT)/no_pin_band.odb openroad -no_init -no_splash -exit \
 	     scripts/check_lsu_tile_floorplan.tcl > $(CI_OUT)/no_pin_band.log 2>&1; then \
 	  echo "floorplan check passed a tile without its north pin band"; exit 1; \

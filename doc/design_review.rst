@@ -129,7 +129,7 @@ First review of the plan
        again along the clock leaves after the tree, 13% serves: the tile of
        123.66 x 61.83 um routes at 57.9% (runs/lsu_tile_restitch.rst).
      - ``scripts/check_lsu_tile_floorplan.tcl`` in ``make ci`` on the placed
-       tile, with its fault ``tests/faults/misplace_tile_pin.tcl``,
+       tile, with its fault ``tests/cases/misplace_tile_pin.tcl``,
        utilization of the routed tile
 
 Second review of the plan

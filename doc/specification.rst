@@ -1360,7 +1360,7 @@ the simulation checks and the UPF check fails on a broken input, and
        only when the check fails for that reason
    * - ``scripts/check_lsu_tile_floorplan.tcl`` (``make tile-check_floorplan``)
      - holds the placed tile to its outline, utilization, pin sides and
-       layers, and scan chains. ``tests/faults/misplace_tile_pin.tcl`` moves
+       layers, and scan chains. ``tests/cases/misplace_tile_pin.tcl`` moves
        one east pin to the west edge, and the check must fail on it.
    * - ``make -C model``
      - the two Murphi models, outside CI

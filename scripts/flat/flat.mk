@@ -132,8 +132,8 @@ flat-fault-copy:
 	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/copy FLAT_SPEF_COPIES="$(FLAT_FAULT_COPIES)" flat-clock-SS
 
 flat-fault-clock:
-	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/clock FLAT_SDC_func=tests/faults/flat_func_fast_clock.sdc flat-session-func_SS
+	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/clock FLAT_SDC_func=tests/cases/flat_func_fast_clock.sdc flat-session-func_SS
 flat-fault-slew:
-	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/slew FLAT_SDC_func=tests/faults/flat_func_tight_slew.sdc flat-session-func_SS
+	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/slew FLAT_SDC_func=tests/cases/flat_func_tight_slew.sdc flat-session-func_SS
 flat-fault-offset:
-	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/offset FLAT_SDC_func=tests/faults/flat_func_late_tile_clock.sdc flat-clock-SS
+	$(MAKE) --no-print-directory FLAT_OUT=$(FLAT_FAULT_OUT)/offset FLAT_SDC_func=tests/cases/flat_func_late_tile_clock.sdc flat-clock-SS

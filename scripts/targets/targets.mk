@@ -20,13 +20,13 @@ check-targets:
 # tile whose die is made square.
 check-targets-fault:
 	@mkdir -p $(FAULT_OUT)
-	INPUT_DB=$(TILE_DB) OUTPUT_DB=$(FAULT_OUT)/slvt.odb $(TARGETS_OPENROAD) tests/faults/targets_slvt.tcl
+	INPUT_DB=$(TILE_DB) OUTPUT_DB=$(FAULT_OUT)/slvt.odb $(TARGETS_OPENROAD) tests/cases/targets_slvt.tcl
 	if $(TARGETS_ENV) TILE_DB=$(FAULT_OUT)/slvt.odb OUTPUT=$(FAULT_OUT)/slvt.txt \
 	     $(TARGETS_OPENROAD) scripts/targets/check_targets.tcl > $(FAULT_OUT)/slvt.log 2>&1; then \
 	  echo "target check passed a tile with too many SLVT cells"; exit 1; \
 	fi
 	grep -E '^tile_slvt +FAIL ' $(FAULT_OUT)/slvt.txt
-	INPUT_DB=$(TILE_DB) OUTPUT_DB=$(FAULT_OUT)/square.odb $(TARGETS_OPENROAD) tests/faults/targets_square_die.tcl
+	INPUT_DB=$(TILE_DB) OUTPUT_DB=$(FAULT_OUT)/square.odb $(TARGETS_OPENROAD) tests/cases/targets_square_die.tcl
 	if $(TARGETS_ENV) TILE_DB=$(FAULT_OUT)/square.odb OUTPUT=$(FAULT_OUT)/square.txt \
 	     $(TARGETS_OPENROAD) scripts/targets/check_targets.tcl > $(FAULT_OUT)/square.log 2>&1; then \
 	  echo "target check passed a square tile"; exit 1; \
