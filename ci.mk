@@ -95,8 +95,8 @@ ci-floorplan-checks:
 
 # Result line. A step without a record, or with one that does not read PASS
 # or FAIL, counts as failed. tests/cases/ci_one_failed holds the records of a
-# run in which only top-early failed, and
-# make ci-count CI_OUT=tests/cases/ci_one_failed must end in "1 failed" and exit 1.
+# run in which only top-early failed, so make ci-count with CI_OUT set to that
+# folder must print "ci: 6 passed, 1 failed" and fail.
 ci-count:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
