@@ -2,13 +2,13 @@
 Valet-LSU design review
 =========================
 
-Before any design work the plan was reviewed by engineers who had no part in
-it, working only from the requirements and the plan. They worked concrete cases
-through it step by step, covering ordinary operation, limits, errors, mode
-changes, area, pins and budgets, recomputed its budgets, and reported only
-faults that they could show with a failing case. The plan was then fixed. Each
-row gives the failing case, its severity, the fix or the reason for none, and
-the test or run that covers it. Bench runs are named by their plusargs.
+Before any design work the plan was reviewed from the requirements and the
+plan alone, independently of its writing. Concrete cases were worked through
+the plan step by step, covering ordinary operation, limits, errors, mode
+changes, area, pins and budgets, and its budgets were recomputed. A fault was
+reported only when it could be shown with a failing case. The plan was then
+fixed. Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named by their plusargs.
 
 First review of the plan
 ========================
