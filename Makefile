@@ -31,7 +31,7 @@ ABSTRACT_SOURCE ?= 3_place
 SDC_FLOW ?= constraints/$(LEVEL)_flow.sdc
 
 $(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
-export LEVEL TOP BUILD THREADS FLOW_HOME PLATFORM_DIR SDC_FUNC SDC_SHIFT SDC_FLOW
+export LEVEL TOP BUILD THREADS FLOW_HOME PLATFORM_DIR SDC_FUNC SDC_SHIFT SDC_FLOW VIEW_CHECKS VIEW_CLOCK_SLEW
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q -l
@@ -216,7 +216,7 @@ runs/$(LEVEL)_routed.png: $(BUILD)/6_final.gds flow/scripts/picture.py
 abstract: $(BUILD)/abstract/$(TOP).lef
 
 $(BUILD)/abstract.hash: $(BUILD)/$(ABSTRACT_SOURCE).odb FORCE
-	$(call stamp,$@,$(ABSTRACT_SOURCE),$(BUILD)/$(ABSTRACT_SOURCE).odb $(COMMON) $(ABSTRACT_INPUTS) flow/scripts/abstract.tcl flow/scripts/pin_windows.tcl)
+	$(call stamp,$@,$(ABSTRACT_SOURCE) $(VIEW_CHECKS) $(VIEW_CLOCK_SLEW),$(BUILD)/$(ABSTRACT_SOURCE).odb $(COMMON) $(ABSTRACT_INPUTS) flow/scripts/abstract.tcl flow/scripts/view_checks.tcl flow/scripts/pin_windows.tcl)
 
 $(BUILD)/abstract/$(TOP).lef: $(BUILD)/abstract.hash
 	@mkdir -p $(BUILD)/abstract
@@ -285,7 +285,7 @@ $(BUILD)/3_2_top_scan_stitch.odb: $(BUILD)/3_2_top_scan_stitch.hash
 top_place: $(BUILD)/3_top_place.odb
 
 $(BUILD)/3_top_place.hash: $(BUILD)/3_2_top_scan_stitch.odb FORCE
-	$(call stamp,$@,,$(BUILD)/3_2_top_scan_stitch.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_place.tcl)
+	$(call stamp,$@,,$(BUILD)/3_2_top_scan_stitch.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_place.tcl flow/scripts/iso_enable_tree.tcl)
 
 $(BUILD)/3_top_place.odb: $(BUILD)/3_top_place.hash
 	INPUT_DB=$(BUILD)/3_2_top_scan_stitch.odb OUTPUT_DB=$@ \

@@ -18,8 +18,41 @@ set_load 8 [get_ports {bank_req_valid* bank_req_addr* bank_req_tag* bank_rsp_rea
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_side [at_mean_arrival core_clk]
-set ring_side [at_mean_arrival ring_clk]
+
+# Flat timing reads the tiles' registers as cells of the top, which would move
+# the mean by 11.5 ps at SS and shift every port budget with it. A flat
+# session names the tile instances in ::budget_excluded_cells, and the
+# reference is then the top register nearest the mean of the top's own,
+# by the same rule as in the top's sign-off.
+proc budget_reference {clock} {
+  if {![info exists ::budget_excluded_cells]} {
+    return [at_mean_arrival $clock]
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] != 1} {
+    error "budget_reference: $clock needs a propagated clock at exactly one corner"
+  }
+  set own {}
+  dict for {pin corners} $pins {
+    if {[regexp $::budget_excluded_cells [get_full_name $pin]]} continue
+    dict set own $pin [lindex [dict values $corners] 0]
+  }
+  if {![dict size $own]} {
+    error "budget_reference: $clock reaches no register outside $::budget_excluded_cells"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set ranked {}
+  dict for {pin time} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set rise_time [lindex [dict values [dict get $rising $name]] 0]
+    lappend ranked [list [expr {abs($rise_time - $mean)}] [get_full_name $pin] $pin]
+  }
+  set ::budget_reference_mean($name) [sta::time_sta_ui $mean]
+  return [list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+set core_side [budget_reference core_clk]
+set ring_side [budget_reference ring_clk]
 
 # core_clk: token channels to the adjacent arrays
 set token_inputs [get_ports {in_valid* in_data* out_ready*}]

@@ -117,6 +117,51 @@ for {set step 0} {$step < 12} {incr step} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Isolation registers ahead of the mean
+# An isolation register starts the paths through its tile's clamp-enable
+# tree into the tile's input gates and registers and into the top's clamp
+# paths, and no path of any length ends on it but the synchronized
+# tile_iso. It is therefore clocked ahead of the mean, never after it: the
+# far-sink split left all eight on buffers of their own at +24 ps at SS (run
+# lsu_top_restitch_i), 127 ps after the tile 0 registers that they reach.
+# Each moves from its own buffer's output to that buffer's input net, one
+# stage up the tree, which the port-skew bound allows (62.5 ps). A buffer
+# left without loads is removed.
+set iso_report [open $build/reports/4_top_cts_isolation_clock.txt w]
+set mean [mean_clock_arrival core_clk ss]
+foreach register [get_cells u_isolation_*.iso_q*] {
+  set name [get_full_name $register]
+  set clock_pin [get_pins $name/CLK]
+  set before [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] core_clk ss]]
+  set iterm [[ord::get_db_block] findITerm $name/CLK]
+  set leaf_net [$iterm getNet]
+  set leaf_buffer ""
+  foreach driver [$leaf_net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_buffer [$driver getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    fail "$name is not clocked from a buffer"
+  }
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent_net
+  set remaining [llength [lmap load [$leaf_net getITerms] {if {[$load isInputSignal]} {set load} else continue}]]
+  if {$remaining == 0} {
+    puts $iso_report "removed [$leaf_buffer getName], which clocked $name alone"
+    odb::dbInst_destroy $leaf_buffer
+  }
+  estimate_parasitics -placement
+  set after [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/CLK] vertices] 0] rise] core_clk ss]]
+  puts $iso_report [format "%-32s from %-24s %7.1f ps (%+.1f) to %-24s %7.1f ps (%+.1f) against the mean %.1f ps" \
+    $name [$leaf_net getName] $before [expr {$before - $mean}] [$parent_net getName] $after [expr {$after - $mean}] $mean]
+}
+close $iso_report
+puts [read [open $build/reports/4_top_cts_isolation_clock.txt]]
+detailed_placement
+estimate_parasitics -placement
 report_tile_clocks $build/reports/4_top_cts_tiles.txt
 report_clock_skew -digits 1 > $build/reports/4_top_cts_skew.txt
 

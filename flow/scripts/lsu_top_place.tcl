@@ -24,7 +24,7 @@ check_constraints $build/reports/3_top_place_checks.txt
 # the same figure.
 set_max_transition 320 [current_design]
 
-# Output port buffers at their ports
+# Port buffers at their ports
 # Global placement leaves an output port's buffer where its timing pulls it,
 # which for the last chains' scan_out ports at the north edge is by their
 # last scan register: in runs lsu_top_restitch_f and _h, scan_out_buffer_32
@@ -34,7 +34,9 @@ set_max_transition 320 [current_design]
 # buffer more than 50 um from its port moves beside it, inside the core, so
 # that the long wire ends on the buffer's input, whose Liberty limit repair
 # honours, and the port sees a few um of wire. Legalization below puts it
-# on a site. The moves are listed in reports/3_top_place_port_buffers.txt.
+# on a site. An input port's buffer, where the port drives one buffer alone,
+# is held to the same rule, so that its long wire starts on the buffer's
+# output. The moves are listed in reports/3_top_place_port_buffers.txt.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -42,17 +44,25 @@ set moves [open $build/reports/3_top_place_port_buffers.txt w]
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   set port [$bterm getBBox]
   set px [expr {([$port xMin] + [$port xMax]) / 2}]
   set py [expr {([$port yMin] + [$port yMax]) / 2}]
+  set buffers {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+      lappend buffers [$iterm getInst]
+    } elseif {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+      lappend buffers [$iterm getInst]
     }
-    set inst [$iterm getInst]
+  }
+  if {[$bterm getIoType] eq "INPUT" && ([llength $buffers] != 1
+      || ![string match BUF* [[[lindex $buffers 0] getMaster] getName]])} {
+    continue
+  }
+  foreach inst $buffers {
     set box [$inst getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
     set height [expr {[$box yMax] - [$box yMin]}]
@@ -74,6 +84,10 @@ foreach bterm [$block getBTerms] {
 puts $moves "moved $moved port buffers"
 close $moves
 puts "moved $moved port buffers to their ports"
+
+# Clamp-enable trees
+source [file dirname [info script]]/iso_enable_tree.tcl
+build_iso_enable_trees $build/reports/3_top_place_iso_enable.txt
 
 # Repair
 # SLVT is opened to setup repair only, for the clamps, port buffers and the
@@ -119,6 +133,8 @@ puts [read [open $build/reports/3_top_place.txt]]
 report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build/reports/3_top_place_endpoints.txt
 report_checks -corner ss -path_delay max -path_group core_clk -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > $build/reports/3_top_place_paths.txt
+report_checks -corner ss -path_delay max -from [get_cells u_isolation_*.iso_q*] -group_path_count 8 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $build/reports/3_top_place_iso_paths.txt
 report_design_area
 
 write_db $::env(OUTPUT_DB)

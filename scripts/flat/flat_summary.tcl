@@ -122,10 +122,12 @@ foreach session $sessions {
     [dict get $row slew_slack_ps] [dict get $row capacitance_violations] [dict get $row capacitance_slack_ff]]
 }
 
-lappend lines "" "Port budgets count from the mean core_clk arrival over the registers of both levels:"
+lappend lines "" "Port budgets count from the mean core_clk arrival over the top's own registers, as in its sign-off:"
+lappend lines [format "%-16s %11s %14s" Session "Top's mean" "Every register"]
 foreach session $sessions {
   if {[dict exists $figures $session core_clk_mean_ps]} {
-    lappend lines [format "%-16s %8s ps" $session [dict get $figures $session core_clk_mean_ps]]
+    lappend lines [format "%-16s %8s ps %11s ps" $session [dict get $figures $session core_clk_mean_ps] \
+      [dict get $figures $session core_clk_every_mean_ps]]
   }
 }
 

@@ -8,6 +8,7 @@ set exceptions [existing FLAT_EXCEPTIONS]
 # The top's mode with both trees built, so that port budgets count from the
 # clocks' mean arrival, then the exceptions that only the flat view needs.
 set ::clock_tree_built 1
+set ::budget_excluded_cells {^u_tile_\d+/}
 foreach file [list $sdc $exceptions] {
   if {[catch {uplevel #0 [list source $file]} message]} {
     fail "$file: $message"
@@ -16,10 +17,14 @@ foreach file [list $sdc $exceptions] {
 set_propagated_clock [all_clocks]
 puts "constraints: $sdc, $exceptions"
 
-# In the flat view the port budgets count from the mean over the registers of
-# both levels, which the tiles' registers dominate.
-set budget_mean [format %.1f [mean_clock_arrival core_clk]]
-puts "core_clk mean arrival, every register: $budget_mean ps"
+# The port budgets count from the mean over the top's own registers, as in
+# the top's sign-off. The mean over both levels is listed beside it.
+if {![info exists ::budget_reference_mean(core_clk)]} {
+  fail "$sdc: the port budgets were not counted from the top's own registers"
+}
+set budget_mean [format %.1f $::budget_reference_mean(core_clk)]
+set every_mean [format %.1f [mean_clock_arrival core_clk]]
+puts "core_clk mean arrival: $budget_mean ps over the top's registers (budget reference), $every_mean ps over every register"
 
 # Unconstrained endpoints and unclocked registers
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $output/check_setup.txt
@@ -46,7 +51,7 @@ proc ps {time} {
   format %.1f [sta::time_sta_ui $time]
 }
 
-set figures [dict create mode $mode corner $corner development $development core_clk_mean_ps $budget_mean]
+set figures [dict create mode $mode corner $corner development $development core_clk_mean_ps $budget_mean core_clk_every_mean_ps $every_mean]
 foreach {check side} {setup max hold min} {
   set worst {}
   set violating {}
