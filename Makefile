@@ -396,6 +396,11 @@ ABSTRACT_INPUTS := constraints/lsu_top_common.sdc $(foreach corner,ss tt ff,$(TI
 else
 FINAL_STAGE := 6_final
 HANDOFF_SDC := $(SDC_FUNC) $(SDC_SHIFT)
+# The tile's setup and hold arcs are timed again with its derates, and its
+# clock pin gets the slew that the top's tree gives it at each corner (59,
+# 38 and 27 ps at SS, TT and FF in run lsu_top_restitch_i).
+VIEW_CHECKS := 1
+VIEW_CLOCK_SLEW := ss:60 tt:38 ff:27
 endif
 
 ifneq ($(filter handoff_views,$(MAKECMDGOALS)),)
