@@ -570,6 +570,8 @@ clean:
 include ci.mk
 include scripts/sim/sim.mk
 
-# flat timing and the targets that the command does not measure, where present
+# flat timing, scan enable timing and the targets that the command does not
+# measure, where present
 -include scripts/flat/flat.mk
+-include scripts/scan_enable/scan_enable.mk
 -include scripts/targets/targets.mk

@@ -1,0 +1,81 @@
+# scan_en in shift at SS, from its port to every SE pin of the tile alone and
+# of the flat top, on the final netlists and SPEF.
+#
+#   make scan-enable-timing        both levels, build/scan_enable/summary.txt
+#   make scan-enable-timing-fault  the check on broken inputs, passing only when it fails
+SCAN_ENABLE_OUT ?= build/scan_enable
+SCAN_ENABLE_JOBS ?= 2
+TILE_NETLIST ?= build/handoff/lsu_tile/lsu_tile.v
+TOP_NETLIST ?= build/handoff/lsu_top/lsu_top.v
+TILE_SPEF ?= build/lsu_tile/6_final.spef
+TOP_SPEF ?= build/lsu_top/6_top_final.spef
+SCAN_ENABLE_SDC_lsu_tile ?= constraints/lsu_tile_shift.sdc
+SCAN_ENABLE_SDC_lsu_top ?= constraints/lsu_top_shift.sdc
+
+# scan_en gets the input delay of the level's own scan inputs in shift: 4.0 ns
+# on the tile's scan_in, and a tenth of the period on the top's core_clk
+# scan_in, which is tighter than the 4.0 ns of its ring_clk chain.
+SCAN_ENABLE_BUDGET_lsu_tile ?= 4000
+SCAN_ENABLE_BUDGET_lsu_top ?= 1000
+
+SCAN_ENABLE_LEVELS := lsu_tile lsu_top
+SCAN_ENABLE_STA := sta -no_init -no_splash -exit
+
+.PHONY: scan-enable-timing scan-enable-timing-fault
+
+# Sessions
+# Each level is one session, with its exit status kept beside its reports.
+# The top is read as the flat view, which never runs as a development run.
+scan-enable-session-%:
+	@rm -rf $(SCAN_ENABLE_OUT)/$*
+	@mkdir -p $(SCAN_ENABLE_OUT)/$*
+	@PLATFORM_DIR=$(PLATFORM_DIR) TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	  TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) FLAT_DEVELOPMENT=0 FLAT_SPEF_COPIES= \
+	  SCAN_ENABLE_LEVEL=$* SCAN_ENABLE_OUT=$(SCAN_ENABLE_OUT)/$* \
+	  SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC_$*) SCAN_ENABLE_BUDGET=$(SCAN_ENABLE_BUDGET_$*) \
+	  $(SCAN_ENABLE_STA) scripts/scan_enable/scan_enable.tcl > $(SCAN_ENABLE_OUT)/$*/log.txt 2>&1; \
+	  echo $$? > $(SCAN_ENABLE_OUT)/$*/status
+	@grep -E '^(PASS|FAIL)' $(SCAN_ENABLE_OUT)/$*/log.txt || echo "FAIL $*: no verdict"
+
+scan-enable-timing:
+	@mkdir -p $(SCAN_ENABLE_OUT)
+	@rm -f $(SCAN_ENABLE_OUT)/summary.txt
+	$(MAKE) --no-print-directory -j $(SCAN_ENABLE_JOBS) $(addprefix scan-enable-session-,$(SCAN_ENABLE_LEVELS))
+	@status=0; \
+	for level in $(SCAN_ENABLE_LEVELS); do \
+	  if [ -s $(SCAN_ENABLE_OUT)/$$level/figures.txt ]; then cat $(SCAN_ENABLE_OUT)/$$level/figures.txt; fi; \
+	  grep -h -E '^(PASS|FAIL)' $(SCAN_ENABLE_OUT)/$$level/log.txt; \
+	  if [ "$$(cat $(SCAN_ENABLE_OUT)/$$level/status 2>/dev/null)" != 0 ] || ! grep -q '^PASS' $(SCAN_ENABLE_OUT)/$$level/log.txt; then \
+	    echo "FAIL $$level scan_en timing, see $(SCAN_ENABLE_OUT)/$$level/log.txt"; status=1; \
+	  fi; \
+	  echo; \
+	done > $(SCAN_ENABLE_OUT)/summary.txt; \
+	cat $(SCAN_ENABLE_OUT)/summary.txt; exit $$status
+
+# Faults
+# A tile netlist that is missing, a shift clock of 5 ns, and a slew limit of
+# 50 ps. Each runs on the tile alone and must stop the check with its own message.
+SCAN_ENABLE_FAULT_OUT := $(SCAN_ENABLE_OUT)/fault
+
+.PHONY: scan-enable-fault-missing scan-enable-fault-clock scan-enable-fault-slew
+
+scan-enable-timing-fault:
+	@rm -rf $(SCAN_ENABLE_FAULT_OUT)
+	@mkdir -p $(SCAN_ENABLE_FAULT_OUT)
+	$(MAKE) --no-print-directory -j $(SCAN_ENABLE_JOBS) scan-enable-fault-missing scan-enable-fault-clock scan-enable-fault-slew
+	for fault in missing clock slew; do \
+	  [ "$$(cat $(SCAN_ENABLE_FAULT_OUT)/$$fault/lsu_tile/status)" = 1 ] || { echo "$$fault: the check did not fail"; exit 1; }; \
+	done
+	grep -q "^FAIL TILE_NETLIST: missing file $(SCAN_ENABLE_FAULT_OUT)/absent.v" $(SCAN_ENABLE_FAULT_OUT)/missing/lsu_tile/log.txt
+	grep -q "^FAIL lsu_tile scan_en at SS: [0-9]* SE pins settle late, worst slack -" $(SCAN_ENABLE_FAULT_OUT)/clock/lsu_tile/log.txt
+	grep -q "^FAIL lsu_tile scan_en at SS: [0-9]* SE pins over their slew limit" $(SCAN_ENABLE_FAULT_OUT)/slew/lsu_tile/log.txt
+	@echo "scan-enable-timing-fault: all three faults stopped the check"
+
+scan-enable-fault-missing:
+	$(MAKE) --no-print-directory SCAN_ENABLE_OUT=$(SCAN_ENABLE_FAULT_OUT)/missing TILE_NETLIST=$(SCAN_ENABLE_FAULT_OUT)/absent.v scan-enable-session-lsu_tile
+
+scan-enable-fault-clock:
+	$(MAKE) --no-print-directory SCAN_ENABLE_OUT=$(SCAN_ENABLE_FAULT_OUT)/clock SCAN_ENABLE_SDC_lsu_tile=tests/cases/scan_enable_tile_fast_shift.sdc scan-enable-session-lsu_tile
+
+scan-enable-fault-slew:
+	$(MAKE) --no-print-directory SCAN_ENABLE_OUT=$(SCAN_ENABLE_FAULT_OUT)/slew SCAN_ENABLE_SDC_lsu_tile=tests/cases/scan_enable_tile_tight_slew.sdc scan-enable-session-lsu_tile
