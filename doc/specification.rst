@@ -568,6 +568,51 @@ scan ports. Clock gates take ``scan_en`` on their test enable. ASAP7's scan
 flop (SDFHx1) has only an inverting output, so every chain inverts between
 neighbouring flops.
 
+Scan enable
+-----------
+
+Every mode holds ``scan_en`` by case analysis, so sign-off never times its
+tree. The tree must still settle within one shift period, because
+``scan_en`` changes after the last shift edge and must reach the SE pin of
+every scan flop (SDFHx) and clock gate (ICGx) before the capture edge.
+``make scan-enable-timing`` times it at SS on the final netlists and SPEF, in
+the shift mode with ``scan_en`` free. The port is driven by a BUFx2 like
+every input, and its input delay is the level's own scan input budget in
+shift, counted from the mean clock arrival: 4.0 ns at the tile and 1.0 ns at
+the top. Against the 10 ns period each path is then charged with the SE
+pin's Liberty setup, the uncertainty and the derates. Every SE pin's slew
+must stay within its Liberty limit and the design's 320 ps. The top is timed
+flat with its eight tiles. The tile's figures come from its results at
+commit e05b80c and the top's from its results at commit 97a88e2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SE pins reached
+     - Worst delay
+     - Worst slew
+     - Worst slack
+   * - tile alone
+     - 5,858 of 5,858 (5,746 scan flops, 112 clock gates)
+     - 1,461 ps
+     - 75.6 ps
+     - +4,391 ps
+   * - top, flat
+     - 50,549 of 50,549 (49,653 scan flops, 896 clock gates)
+     - 1,987 ps
+     - 277.2 ps
+     - +6,822 ps
+
+The delay counts from the change at the port and includes the driving
+buffer. At both levels the latest pins are in the input skid of channel 0
+(``g_in[0].u_in_skid``), at the end of the tile's tree, which the flow's
+repair built as a chain of about 35 buffers in series. The top's slack is
+larger only because its budget is smaller. The worst slew is on the top's
+ring registers (``cfg_region``) and leaves 43 ps to the limit. Hold at the
+SE pins, where a fast tree could let ``scan_en`` change before the last
+shift edge reaches a late-clocked flop, is not timed by this check.
+
 Resets
 ------
 

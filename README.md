@@ -99,6 +99,7 @@ records and documents.
 | `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step (hours, outside CI) |
 | `make powerdown-sim reset-x-sim scan-shift-sim sim-selftest upf-check` | the project's own gate-level checks, each seen to fail on a broken input |
 | `make flat-timing clock-report` | flat timing of both levels in every mode at SS and FF, and clock arrivals at every register; `make flat-timing-fault` shows both failing on broken inputs |
+| `make scan-enable-timing` | `scan_en` from its port to every SE pin of the tile alone and of the flat top at SS, in `build/scan_enable`: delay, slack against the 10 ns shift period and slew; `make scan-enable-timing-fault` shows it failing on broken inputs |
 | `make check-targets` | the specification's targets that `signoff` does not measure; `make check-targets-fault` shows it failing |
 | `make -C model` | the two Murphi models |
 
