@@ -482,7 +482,7 @@ SIGNOFF_MAKE = $(MAKE) THREADS=$(THREADS)
 
 SIGNOFF_STEPS := tile-final tile-abstract top-final top-bumps handoff-tile handoff-top \
   signoff-lsu_tile signoff-lsu_top scan-shift-sim scan-shift-sim-top reset-x-sim powerdown-sim upf-check \
-  flat-timing clock-report check-targets
+  flat-timing clock-report scan-enable-timing check-targets
 SIGNOFF_VERDICT_STEPS := signoff-lsu_tile signoff-lsu_top
 
 # levels to GDS, with the tile's views from its routed database
@@ -530,6 +530,8 @@ SIGNOFF_STEP_flat-timing = $(SIGNOFF_MAKE) flat-timing
 SIGNOFF_NEEDS_flat-timing := tile-final top-final
 SIGNOFF_STEP_clock-report = $(SIGNOFF_MAKE) clock-report
 SIGNOFF_NEEDS_clock-report := tile-final top-final
+SIGNOFF_STEP_scan-enable-timing = $(SIGNOFF_MAKE) scan-enable-timing
+SIGNOFF_NEEDS_scan-enable-timing := handoff-tile handoff-top
 SIGNOFF_STEP_check-targets = $(SIGNOFF_MAKE) check-targets
 SIGNOFF_NEEDS_check-targets := signoff-lsu_tile signoff-lsu_top
 

@@ -487,6 +487,27 @@ at any of its ports either completes before the isolation register is set or
 does not happen. The same register drives the clamps of a valid and of its
 data, so a clamp never passes a valid with half its data.
 
+Clamp-enable distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The isolation register's inverted output drives all 267 clamps and gates of
+its tile, so its net is the largest signal net of the top. It sits in the
+tile's strip group, beside the tile's east pins. The placement stage builds
+its buffer tree rather than leaving it to repair. The 267 loads are cut into
+groups of at most 24 by halving the longer side of their bounding box, which
+gives 16 groups, one of them the west-margin ``in_ready`` clamps and
+``in_valid`` gates. Each group gets a BUFx4f at its centre, and one BUFx12f
+beside the register drives the 16 leaves, so every clamp and gate sees the
+register and two buffers (about 120 ps at SS at placement).
+
+The enable's arrival matters most on the input gates of ``req_ready`` and
+``rsp_valid``, whose paths run on through the tile's allocation and issue
+logic to its request registers. The tile's budget for those inputs is 400 ps
+after the mean clock arrival (see Tile budgets), and the gate's output must
+reach the tile's pin inside it: register clock-to-output (about 100 ps), the
+tree (120 ps) and the gate with its wire (70 ps) come to about 290 ps when
+the register is clocked at the mean.
+
 Register ring
 -------------
 
@@ -1062,6 +1083,15 @@ tile's insertion delay, read from the ``max_clock_tree_path`` of the tile's
 Liberty at the slow corner, so that the port registers on both sides see one
 mean arrival. ``ring_clk`` reaches only the stations and the ring-side
 synchronizers, along the strip.
+
+The isolation registers are clocked ahead of the mean, one stage up the
+register tree from the leaf that the tree builder gives them. They start the
+clamp and input-gate paths into both levels, and the only path that ends on
+them comes from the ``tile_iso`` synchronizer beside them, which has most of
+a cycle to spare. Left on their far-sink leaves, all eight arrived about
+24 ps after the top's mean at SS (run lsu_top_restitch_i), 127 ps after the
+tile 0 registers that their ``req_ready`` gate reaches. The port-skew bound
+of 62.5 ps on port registers limits how early they may be.
 
 Clock offset between the levels: at SS, each tile's registers' mean
 ``core_clk`` arrival lies within 30 ps of the mean over the top's own

@@ -42,6 +42,22 @@ proc iso_microns {point} {
   lmap value $point {expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}}
 }
 
+# Buffers below a net, through buffers only
+proc iso_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend found [$inst getName]
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend found {*}[iso_buffers [$output getNet]]
+    }
+  }
+  return $found
+}
+
 proc build_iso_enable_trees {report_file} {
   global iso_group_size iso_leaf_cell iso_root_cell
   set block [ord::get_db_block]
@@ -60,6 +76,15 @@ proc build_iso_enable_trees {report_file} {
     if {$net eq "NULL"} {
       fail "[$register getName]/QN drives no net"
     }
+
+    # Global placement's repair has buffered the net already, so its
+    # buffers are taken out first.
+    set buffers [iso_buffers $net]
+    if {[llength $buffers]} {
+      remove_buffers {*}$buffers
+      puts $report "tile $tile: removed [llength $buffers] buffers of global placement"
+    }
+    set net [[$register findITerm QN] getNet]
 
     # loads by location
     set loads {}

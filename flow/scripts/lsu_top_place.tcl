@@ -133,7 +133,7 @@ puts [read [open $build/reports/3_top_place.txt]]
 report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build/reports/3_top_place_endpoints.txt
 report_checks -corner ss -path_delay max -path_group core_clk -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > $build/reports/3_top_place_paths.txt
-report_checks -corner ss -path_delay max -from [get_cells u_isolation_*.iso_q*] -group_path_count 8 -endpoint_path_count 1 \
+report_checks -corner ss -path_delay max -from [get_cells u_isolation_*.iso_q*] -path_group core_clk -group_path_count 8 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > $build/reports/3_top_place_iso_paths.txt
 report_design_area
 
