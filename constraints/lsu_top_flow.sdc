@@ -21,3 +21,12 @@ eval $functional
 set_input_delay -clock core_clk -max 600 [get_ports scan_en]
 set_input_delay -clock core_clk -min 0 [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# tile views
+# On the tile's views, setup into every tile input read 7.8 to 8.6 ps better
+# than flat timing at SS (the 60 worst inputs of run lsu_top_restitch_i,
+# on the views of commit 32dde17), and hold 6.5 ps worse. Repair therefore
+# meets the tiles' input checks with 10 ps more setup uncertainty. An
+# uncertainty on a pin replaces the clock's own, so hold is given again.
+set_clock_uncertainty -setup 40 [get_pins u_tile_*/core_clk]
+set_clock_uncertainty -hold 8 [get_pins u_tile_*/core_clk]
