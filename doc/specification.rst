@@ -38,7 +38,7 @@ The design is built in the ASAP7 kit for 800 MHz (1.25 ns) at the SS corner
      - 1
      - ``core_clk``, ``ring_clk``
      - ``func``, ``tiles_off``, ``shift``
-     - 16,000 of its own
+     - 18,700 synthesized, 27,400 placed (see the section on the top's size)
      - 161.69 x 553.73 um, signals to M7
 
 Both outlines are derived in the floorplan section below.
@@ -91,10 +91,10 @@ Targets and results
      - ir check, both levels
      - tile 0.20% (tile sign-off run); top not yet run
    * - Cells
-     - 26,000 per tile, 16,000 in the top
-     - cell count at each synthesis
+     - 26,000 per tile; in the top 18,700 synthesized and 27,400 placed
+     - cell count at each synthesis, ``make top-cell-breakdown``
      - tile 22,452 synthesized and 31,145 routed; top 18,671 synthesized and
-       23,270 placed
+       27,433 placed (lsu_top_restitch_i)
 
 The tile
 ========
@@ -514,6 +514,114 @@ restarts it. While the station sees ``tile_iso`` high, a fetch closes at once
 with a zero snapshot and no handshake waits on the tile. The STATUS register's
 off bit is the station's synchronized ``tile_iso`` as it is now, and its error
 bit comes from the snapshot.
+
+Size
+----
+
+The requirements estimate 16,000 cells in the top. The crossbar, drain and
+ring logic alone synthesize to 16,534 cells (registers and combinational
+logic), which is near that estimate. The clamps and input gates come on top of
+it, so the top synthesizes to 18,671 cells, and the flow's buffers bring it
+to 27,433 at the end. We plan the top at 18,700 cells synthesized and 27,400
+placed. Every added cell serves a port budget, a clock tree, a hold check or a
+slew, capacitance or wire-length limit.
+
+.. list-table:: Top cells by category (run lsu_top_restitch_i, commit 97a88e2, ``make top-cell-breakdown``)
+   :header-rows: 1
+
+   * - Category
+     - Synthesized (floorplan)
+     - Placed
+     - Clock tree
+     - Final
+   * - Registers
+     - 3,713
+     - 3,713
+     - 3,713
+     - 3,713
+   * - Combinational logic
+     - 12,821
+     - 12,808
+     - 12,808
+     - 12,808
+   * - Isolation clamps
+     - 2,048
+     - 2,048
+     - 2,048
+     - 2,048
+   * - Isolation input gates
+     - 88
+     - 88
+     - 88
+     - 88
+   * - Tie cells
+     - 1
+     - 0
+     - 0
+     - 0
+   * - Port buffers
+     - 0
+     - 2,829
+     - 2,829
+     - 2,829
+   * - Repair buffers
+     - 0
+     - 1,928
+     - 1,929
+     - 2,001
+   * - Scan buffers
+     - 0
+     - 10
+     - 10
+     - 10
+   * - Clock tree cells
+     - 0
+     - 0
+     - 568
+     - 568
+   * - Hold buffers
+     - 0
+     - 0
+     - 3,234
+     - 3,368
+   * - Cells
+     - 18,671
+     - 23,424
+     - 27,227
+     - 27,433
+   * - Tap and end cells, not counted
+     - 9,299
+     - 9,299
+     - 9,299
+     - 9,299
+
+The count excludes the eight tiles, the tap and end cells and the fill
+(571,669 fill cells in the final database), as the final stage and the target
+check do. The breakdown script puts every instance in exactly one category by
+its name, its master or its place in the netlist, and fails on any that fits
+none. The large differences against the estimate have these causes:
+
+* Every tile output bit has its own clamp, 256 per tile, and every valid and
+  ready into a tile has an input gate, 11 per tile (2,136 cells).
+* Every switching port gets a port buffer of its own, so that the port
+  budgets hold whatever the adjacent arrays and the banks drive or load
+  (1,465 inputs and 1,364 outputs).
+* Hold buffers make up the largest part. Of the 3,368, 2,773 sit on input
+  paths. The inputs have a minimum input delay of 0, while ``core_clk``
+  reaches the top's registers and the tiles' registers only after the tree's
+  insertion delay, so hold repair pads every input path up to it. A further
+  305 sit on scan links and 290 on other register inputs.
+* Repair buffers split the long nets of the 554 um column for slew,
+  capacitance and wire length (1,828 named ``place*``, 157 ``wire*`` and 16
+  ``load_slew*``).
+* The two clock trees reach 3,713 registers and the eight tiles through 304
+  tree buffers, 226 dummy loads that the tree builder adds for balance, 7 of
+  its delay buffers and 31 balance buffers of the top's clock tree script.
+* Scan adds only the 10 buffers at the ends of the five chains, because the
+  scan multiplexer is part of the SDFH flop. All but 28 of the registers are
+  scan flops.
+
+The netlist's 13 buffers and its tie cell are gone after placement.
 
 Clocks, resets and modes
 ========================

@@ -32,3 +32,26 @@ check-targets-fault:
 	  echo "target check passed a square tile"; exit 1; \
 	fi
 	grep -E '^tile_aspect +FAIL +1\.000:1' $(FAULT_OUT)/square.txt
+
+# Cells of the top by category, at the floorplan, after placement, after the
+# clock tree and at the end
+TOP_STAGES ?= 2_1_floorplan 3_top_place 4_top_cts 6_top_final
+TOP_STAGE_DBS = $(foreach stage,$(TOP_STAGES),$(dir $(TOP_DB))$(stage).odb)
+
+.PHONY: top-cell-breakdown top-cell-breakdown-fault
+
+top-cell-breakdown:
+	@mkdir -p $(TARGETS_OUT)
+	INPUT_DB="$(TOP_STAGE_DBS)" OUTPUT=$(TARGETS_OUT)/top_cell_breakdown.txt \
+	  $(TARGETS_OPENROAD) scripts/targets/top_cell_breakdown.tcl
+
+# The breakdown must fail on a cell that no category knows.
+top-cell-breakdown-fault:
+	@mkdir -p $(FAULT_OUT)
+	INPUT_DB=$(dir $(TOP_DB))2_1_floorplan.odb OUTPUT_DB=$(FAULT_OUT)/unnamed_buffer.odb \
+	  $(TARGETS_OPENROAD) tests/cases/top_cell_unnamed_buffer.tcl
+	if INPUT_DB=$(FAULT_OUT)/unnamed_buffer.odb OUTPUT=$(FAULT_OUT)/unnamed_buffer.txt \
+	     $(TARGETS_OPENROAD) scripts/targets/top_cell_breakdown.tcl > $(FAULT_OUT)/unnamed_buffer.log 2>&1; then \
+	  echo "cell breakdown passed a cell in no category"; exit 1; \
+	fi
+	grep 'spare_buffer_0' $(FAULT_OUT)/unnamed_buffer.log
