@@ -573,3 +573,6 @@ include scripts/sim/sim.mk
 # flat timing and the targets that the command does not measure, where present
 -include scripts/flat/flat.mk
 -include scripts/targets/targets.mk
+
+# static IR-drop maps of both levels for the hand-off
+-include scripts/ir/ir.mk
