@@ -582,3 +582,6 @@ include scripts/sim/sim.mk
 -include scripts/flat/flat.mk
 -include scripts/scan_enable/scan_enable.mk
 -include scripts/targets/targets.mk
+
+# static IR-drop maps of both levels for the hand-off
+-include scripts/ir/ir.mk
