@@ -282,3 +282,98 @@ levels.
      - The abstract step reads back its written SPEF, and the top balances on
        the middle of the views' clock tree paths.
      - ``make clock-report`` and ``make flat-timing`` on the final netlists
+
+Findings on the implementation
+==============================
+
+These came from reading the landed flow, its reports and the flat timing of
+both levels, and each is shown by the failing case given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 25
+     - ``write_timing_model`` sets the tile's derates aside and writes one
+       scalar setup and hold value per input at zero input slew, and the top
+       derates delay arcs only. The path from ``u_isolation_0.iso_q`` into
+       tile 0's ``req_addr`` registers read +37.5 ps on the views and -5.0 ps
+       flat at SS: 36 ps from the missing derates inside the tile and 19 ps
+       from the 95 ps slew at the tile's ``req_ready`` pin, less 10 ps from
+       the clock pin's slew.
+     - high
+     - The abstract step times every setup and hold arc again with the
+       tile's derates at input slews of 10 to 320 ps and writes them as
+       tables, after checking that its timing without derates at zero slew
+       gives the model's own values. The clock pin gets the slew of the
+       top's tree. The remaining 8 ps at SS is added to the flow's setup
+       uncertainty at the tiles' clock pins.
+     - abstract logs (``view checks``), ``make flat-timing``
+   * - 26
+     - Flat timing counted the top's port budgets from the mean over the
+       registers of both levels (671.5 ps at SS) where the top's sign-off
+       counts from the top's own (660.0 ps), so ``bank_req_ready[0]`` into
+       ``bank_req_addr[35]`` read +13.6 ps in sign-off and -1.5 ps flat.
+     - medium
+     - The top's constraints take the reference from the top's own
+       registers when a flat session names the tile instances.
+     - ``make flat-timing`` (tiles_off at SS)
+   * - 27
+     - The clamp-enable net of each isolation register (267 loads) was left
+       to repair, which built a BUFx6f with 104 loads and a BUFx2 with 51 at
+       201 ps of slew, 331 ps from the register to the gates.
+     - high
+     - The placement stage builds a two-level tree: 16 BUFx4f leaves of at
+       most 24 loads each, cut by halving their box, and a BUFx12f root
+       beside the register.
+     - ``reports/3_top_place_iso_enable.txt``, ``make flat-timing``
+   * - 28
+     - The isolation registers, which only start paths, were clocked about
+       24 ps after the top's mean at SS, 127 ps after the tile registers
+       that they reach.
+     - medium
+     - Each moves one stage up its tree, unless that would put it over
+       45 ps ahead of the mean (the port-skew bound is 62.5 ps).
+     - ``reports/4_top_cts_isolation_clock.txt``, top sign-off port skew
+   * - 29
+     - ``make ci`` printed a fixed "7 passed, 0 failed" line that counted
+       nothing.
+     - low
+     - Each CI step records PASS or FAIL and the last line counts the
+       records.
+     - ``make ci-count CI_OUT=tests/cases/ci_one_failed`` gives 6 passed,
+       1 failed
+   * - 30
+     - The project's own fault inputs sat in ``tests/faults`` where the
+       requirements keep them in ``tests/cases``.
+     - low
+     - Moved, with every reference.
+     - ``make flat-timing-fault check-targets-fault``
+   * - 31
+     - The top placed 27,433 cells against a plan of 16,000, and the plan
+       did not say why.
+     - low
+     - The specification gives the breakdown by kind and the corrected
+       size (see The top, Size).
+     - ``make top-cell-breakdown``
+   * - 32
+     - ``scan_en`` is constant in every sign-off mode and free in the flow,
+       so its tree was never timed against the shift period.
+     - medium
+     - A check times it from the port to every scan-enable pin at SS, with
+       its slew.
+     - ``make scan-enable-timing``, ``make scan-enable-timing-fault``
+   * - 33
+     - An input port's buffer could stay where timing pulled it, far from
+       its port, and the tile's views carried no slew limit on their inputs,
+       so the slew at a tile pin (up to 305 ps at SS) was judged by nothing.
+     - medium
+     - Input port buffers more than 50 um from their port move beside it at
+       placement, and the views give every data input the 320 ps limit that
+       ends their tables.
+     - ``reports/3_top_place_port_buffers.txt``, top sign-off slew check

@@ -36,7 +36,12 @@ views from its final database into ``build/handoff/lsu_tile`` and
      - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
      - the abstract step, one session a corner, timed from the functional
        constraints without driving cells and with the level's extracted
-       parasitics
+       parasitics. The tile's setup and hold arcs are tables over the input
+       slew (10 to 320 ps) timed with the tile's own derates, each data input
+       carries a 320 ps limit, and its clock pin is taken at the slew that
+       the top's tree gives it (60, 38 and 27 ps at SS, TT and FF). The
+       top's arcs are ``write_timing_model``'s own, scalar and without the
+       top's derates.
    * - Netlist, without fill and taps
      - ``NAME.v``
      - ``flow/scripts/netlist.tcl``
@@ -52,9 +57,9 @@ views from its final database into ``build/handoff/lsu_tile`` and
      - ``NAME.upf``
      - copied from ``upf/``; names checked by ``make upf-check``
    * - Static IR maps of ``VDD``, ``VDD_TILE`` and ``VSS``
-     - the sign-off run's output folder
-     - the ir check of ``signoff run signoff/NAME.toml``, with the bumps from
-       ``make top-bumps``
+     - ``build/handoff/ir_maps``
+     - ``make ir-maps``, from the ir check of ``signoff run
+       signoff/NAME.toml`` with the bumps from ``make top-bumps``
    * - Power-down simulation
      - ``build/sim/powerdown/powerdown.log``
      - ``make powerdown-sim``
