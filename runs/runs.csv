@@ -62,3 +62,7 @@ lsu_top_restitch_h,lsu_top,5_1_top_global_route,2.9,0.0,6.6,0,,,3de218a,limit se
 lsu_top_restitch_i,lsu_top,5_1_top_global_route,7.9,0.0,9.6,0,,,97a88e2,four scan_out port buffers moved to their ports at placement; no pin or port over 320 ps at SS
 lsu_top_restitch_i,lsu_top,5_2_top_detailed_route,,,,,0,,97a88e2,violations 10244 1542 968 44 6 ... 1 0; 31.0 min on 8 threads
 lsu_top_restitch_i,lsu_top,6_top_final,21.9,0.0,6.9,,,3804,97a88e2,27433 cells; ECO margins met in round 2; signoff lsu_top setup +13.6 ps hold +6.9 ps port skew 23.8 ps at SS; flat func SS -5.0 ps and tiles_off SS -1.5 ps
+lsu_top_closure_a,lsu_top,3_top_place,42.9,0.0,,,,,ce3c845,mended tile views; clamp-enable trees built at placement (16 leaves each)
+lsu_top_closure_a,lsu_top,4_top_cts,10.6,0.0,10.8,,,,ce3c845,5 of 8 isolation registers one stage up the tree (-32.0 to -43.9 ps from the mean)
+lsu_top_closure_a,lsu_top,5_3_top_eco,-18.5,,5.2,,0,,ce3c845,margins not met after 3 rounds; 50 scan-enable pins near the slew limit
+lsu_top_closure_a,lsu_top,5_4_top_eco_vt,-11.6,,5.2,,,,ce3c845,FLOW FAIL: 50 pins over the slew limit (scan_en tree at the north end)

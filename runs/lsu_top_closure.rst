@@ -1,0 +1,74 @@
+Flat timing closure: tile views, budget reference, clamp-enable tree
+====================================================================
+
+Flat timing of run lsu_top_restitch_i failed func at SS by 5.0 ps (from
+``u_isolation_0.iso_q`` into tile 0's ``req_addr`` registers) and
+tiles_off at SS by 1.5 ps (``bank_req_ready[0]`` into ``bank_req_addr[35]``).
+Each cause was read off the paths of the top alone on the tile's views and
+of the flat design, both on run lsu_top_restitch_i's final netlists and
+extracted parasitics at SS.
+
+Causes
+------
+
+The tile's views. The same path read +37.5 ps on the views and -5.0 ps flat.
+The view's setup arc on ``req_ready`` was 254.8 ps where the flat path gives
+299.5 ps. ``write_timing_model`` sets the tile's derates aside, and the top
+derates delay arcs only, so the tile's 5% OCV never reached a check (36 ps
+here). The arc was also written at zero input slew, where the pin sees 95 ps
+(19 ps more), less 10 ps from the clock pin's own slew. The abstract step
+now times every setup and hold arc again with the tile's derates at input
+slews of 10, 40, 100, 200 and 320 ps and writes them as tables, with a
+320 ps limit on each data input. It first checks that its timing without
+derates at zero slew gives the model's values (253 inputs within 0.5 ps).
+The clock pin is timed at the slew of the top's tree (60, 38 and 27 ps).
+With those views, the top alone still read setup 7.8 to 8.6 ps better than
+flat over the 60 worst tile inputs at SS, and hold 6.5 ps (SS) and 4.2 ps
+(FF) worse. The flow's constraints add 10 ps of setup uncertainty at the
+tiles' clock pins for that.
+
+The budget reference. Flat timing counted the top's port budgets from the
+mean over both levels' registers (671.5 ps at SS) where the top's sign-off
+uses the top's own (660.0 ps). Counted from the top's own, the tiles_off
+path reads +13.6 ps flat, the sign-off's figure (``make flat-timing`` on run
+lsu_top_restitch_i's results with commit 32dde17's scripts). Func at SS
+still failed by 5.0 ps there, since that layout is unchanged; crossing hold
+at FF went from 11.6 to 5.9 ps, since the inputs' zero minimum delay now
+counts from the earlier reference.
+
+The clamp-enable tree and the isolation clock. Repair had buffered each
+clamp-enable net as a chain (331 ps from the register to the gates), and
+the isolation registers sat on late leaves. Placement now builds a
+two-level tree (16 BUFx4f leaves of at most 24 loads, a BUFx12f root), which
+the placement-stage report puts at about 120 ps, and the tree stage moves
+each isolation register one stage up where that stays within 45 ps of the
+mean.
+
+Run lsu_top_closure_a (commit ce3c845)
+--------------------------------------
+
+``make top-top_final TOP_BUILD=build/lsu_top THREADS=8`` on the new tile
+views, beside the release run below::
+
+    3_top_place            wns +42.9                  23,528 cells
+    4_top_cts              wns +10.6   hold +10.8     isolation registers 5 of 8 moved up (-32.0 to -43.9 ps from the mean); 3 kept
+    5_1_top_global_route   before repair -36.0 / -7.2, round 1 +6.3 / +1.9
+    5_3_top_eco round 0    -5.9 / -7.4   171 pins near a limit
+                round 1    +1.0 / -12.0   60 pins
+                round 2    +8.4 / +3.2    41 pins
+                round 3   -18.5 / +5.2    margins not met after 3 rounds
+    5_4_top_eco_vt         FLOW FAIL: 50 pins over their slew or capacitance limit
+
+The pins left over their limit are the scan-enable pins of the ``cfg_region``
+registers and of ring station 7 at the north end, on the ``scan_en`` tree,
+which every repair round left within 3% of 320 ps and the last round
+pushed over. Round 3 also lost 27 ps of setup. Neither was diagnosed in
+this session. No sign-off and no flat timing ran on this run.
+
+Release run (commit ce3c845)
+----------------------------
+
+``make signoff`` in a fresh clone with an empty ``build/``: tile-final
+(68 min), tile-abstract, top-bumps, handoff-tile, signoff-lsu_tile and
+scan-shift-sim passed. top-final failed at the same step, with the same
+figures, and every step that needs it failed as not run.
