@@ -106,41 +106,23 @@ when one of them failed. `make ci` has not been run since that change.
 
 ## Open items
 
-- Flat timing (`make flat-timing`, run lsu_top_restitch_i's final netlists
-  and extracted parasitics) fails two of its six sessions at SS. In func,
-  setup is -5.0 ps at 25 endpoints, all from `u_isolation_0.iso_q` into
-  tile 0's `req_addr` registers: the clamp enable fans out through a BUFx2
-  with 51 loads (174 ps), the launch register is clocked at 727.6 ps and
-  tile 0's registers at 600.4 ps. In tiles_off, setup is -1.5 ps at three
-  endpoints inside the top, from `bank_req_ready[0]` into
-  `bank_req_addr[35]`, which the top's own timing on the tile's views
-  puts at +21.9 ps. The top's ECO judges only the tile's views, so it
-  never saw either. Closing them needs a flat margin in the ECO's targets,
-  or a stronger clamp-enable tree, and the top rebuilt from its ECO. Both
-  stand in `signoff/pending` as the project's own rows (key
-  `flat-timing`), which the command does not judge.
-- `make signoff` has not passed end to end. It ran in a fresh clone whose
-  build folder began empty: its tile steps at e7a0da3, and from the top's
-  steps on at 97a88e2 (no input of the tile changed between the two). The
-  tile and the top reached GDS with their hand-off views, the tile's
-  sign-off passed, and so did the simulations. The top's sign-off step
-  read SIGNOFF FAIL only on the pending row for port skew, which had
-  nothing left under it; the row is removed in 3184846, and the sign-off
-  of the same build then passed (above). flat-timing fails as described
-  in the first item, and check-targets did not run, since it needs the
-  top's sign-off step to pass. The step results are in
-  `runs/lsu_top_restitch.rst`.
-
-Weaknesses found and not yet mended:
-
-- Top hold is thin: +6.9 ps at FF on the tile's views and inside the top
-  in flat timing.
-- A tile's Liberty view carries no slew limit on its input pins, so the
-  top's sign-off does not judge the slew that reaches a tile's pins. The
-  top's repair now judges them against the 320 ps design-wide limit, and
-  `make flat-timing` judges every pin of the flat view against its cell's
-  own limit: on run lsu_top_restitch_i no pin was over (slew slack
-  14.7 ps, load 5.2 fF at SS).
-- The output port buffers are moved to their ports by a 50 um rule at
-  placement; the rule moved only the four scan_out buffers of the north
-  edge, and an input port's buffer is not moved.
+- The fixes for flat timing are in the flow, but no layout with them has been
+  signed off yet. On run lsu_top_restitch_i's layout, `make flat-timing`
+  with the new budget reference gives tiles_off at SS +13.6 ps (the top
+  sign-off's figure) and func at SS still -5.0 ps at 22 endpoints, so flat
+  timing still fails there. The causes and the fixes are in
+  `runs/lsu_top_closure.rst`.
+- Run lsu_top_closure_a (commit ce3c845), the first top with the mended tile
+  views, the clamp-enable trees and the moved isolation clocks, stopped at
+  the threshold-flavor ECO: 50 scan-enable pins at the north end (the
+  `cfg_region` registers and ring station 7) over the 320 ps slew limit, and
+  setup -18.5 ps after the ECO's third round. The release run (`make
+  signoff` in a fresh clone at ce3c845) stopped at the same step, with every
+  step after it not run. The `flat-timing` rows stay in `signoff/pending`.
+- The top's signed-off layout is still run lsu_top_restitch_i (SIGNOFF PASS,
+  recorded in c4ee6f0), on the tile's old views, whose checks lacked the
+  tile's derates.
+- The top's own Liberty views (hand-off) keep `write_timing_model`'s scalar
+  checks without derates.
+- `make ci` now counts its steps' records, and has not been run since that
+  change.
