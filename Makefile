@@ -285,7 +285,7 @@ $(BUILD)/3_2_top_scan_stitch.odb: $(BUILD)/3_2_top_scan_stitch.hash
 top_place: $(BUILD)/3_top_place.odb
 
 $(BUILD)/3_top_place.hash: $(BUILD)/3_2_top_scan_stitch.odb FORCE
-	$(call stamp,$@,,$(BUILD)/3_2_top_scan_stitch.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_place.tcl flow/scripts/iso_enable_tree.tcl)
+	$(call stamp,$@,,$(BUILD)/3_2_top_scan_stitch.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_place.tcl flow/scripts/iso_enable_tree.tcl flow/scripts/scan_enable_tree.tcl)
 
 $(BUILD)/3_top_place.odb: $(BUILD)/3_top_place.hash
 	INPUT_DB=$(BUILD)/3_2_top_scan_stitch.odb OUTPUT_DB=$@ \

@@ -16,6 +16,13 @@
 # database is written before the next extraction, which drops the router's
 # patches (12,262 M2 minimum-area markers at sign-off when it was written
 # after, run lsu_top_eco_a).
+# Each round routes every signal net again, so slack moves by tens of ps
+# even where few cells change: in run lsu_top_closure_a, round 3 repaired 50
+# nets and setup went from +8.4 to -18.5 ps. When the margins are not met
+# after the last round, the stage keeps the database of the round that was
+# best as measured: fewest pins over their limit, then the larger of the
+# setup and hold shortfalls the smaller. The threshold-flavor ECO after it
+# judges that database.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_repair.tcl
 
@@ -73,15 +80,23 @@ proc electrical_violations {factor} {
 }
 
 set block [ord::get_db_block]
+# measured state of each round: the database it was measured on, then
+# pins over their limit and the worst shortfall against the margins
+set states [dict create]
+set measured $::env(INPUT_DB)
 for {set round 0} {1} {incr round} {
   extracted round$round
   lassign [slacks] setup hold
   set near [electrical_violations 0.97]
+  set over [llength [electrical_violations 1.0]]
+  set shortfall [expr {max($setup_margin - [sta::time_sta_ui $setup], $hold_margin - [sta::time_sta_ui $hold])}]
+  dict set states $round [list $measured $over $shortfall]
   puts $report "round $round"
   puts $report "wns_ps          [sta::format_time $setup 1]"
   puts $report "tns_ps          [sta::format_time [sta::total_negative_slack_cmd max] 1]"
   puts $report "hold_ps         [sta::format_time $hold 1]"
   puts $report "near limit      [llength $near] pins within 3% of their slew or load limit $near"
+  puts $report "over limit      $over pins"
   flush $report
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_$round.txt
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_$round.txt
@@ -158,13 +173,26 @@ for {set round 0} {1} {incr round} {
     fail "$violations routing violations left after ECO round [expr {$round + 1}], see $build/reports/5_3_top_eco_drc.rpt"
   }
   # written before the next extraction, which drops the router's patches
-  write_db $::env(OUTPUT_DB)
+  set measured [file rootname $::env(OUTPUT_DB)]_round[expr {$round + 1}].odb
+  write_db $measured
 }
+
+# The database to keep: the last one where the margins were met, else the
+# best measured. Extraction has dropped the router's patches from the
+# database in memory, so the kept one is copied from its file.
+set kept $round
+if {$round == $max_rounds} {
+  foreach candidate [dict keys $states] {
+    lassign [dict get $states $candidate] - over shortfall
+    lassign [dict get $states $kept] - kept_over kept_shortfall
+    if {$over < $kept_over || ($over == $kept_over && $shortfall < $kept_shortfall)} {
+      set kept $candidate
+    }
+  }
+}
+lassign [dict get $states $kept] source over shortfall
+puts $report [format "kept            round %d (%d pins over their limit, worst shortfall %.1f ps against the margins), from %s" \
+  $kept $over $shortfall [file tail $source]]
 close $report
 puts [read [open $build/reports/5_3_top_eco.txt]]
-
-# Extraction has dropped the router's patches from the database in memory, so
-# a detailed route that needed no round is copied as it stands.
-if {$round == 0} {
-  file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
-}
+file copy -force $source $::env(OUTPUT_DB)

@@ -89,6 +89,10 @@ puts "moved $moved port buffers to their ports"
 source [file dirname [info script]]/iso_enable_tree.tcl
 build_iso_enable_trees $build/reports/3_top_place_iso_enable.txt
 
+# Scan-enable tree
+source [file dirname [info script]]/scan_enable_tree.tcl
+build_scan_enable_tree $build/reports/3_top_place_scan_enable.txt
+
 # Repair
 # SLVT is opened to setup repair only, for the clamps, port buffers and the
 # bank arbiters' round trip that LVT cannot close.
