@@ -238,8 +238,9 @@ check_floorplan: $(BUILD)/3_place.odb
 #   make top-top_final         top through clock trees, routing, the timing ECO,
 #                              fill and GDS
 #   make top-top_picture       layout picture of the routed top in runs/
+#   make top-top_map           map of the routed top by function in runs/
 ifeq ($(LEVEL),lsu_top)
-.PHONY: bumps top_scan top_global_place top_scan_stitch top_place top_cts top_global_route top_detailed_route top_eco top_eco_vt top_final top_picture
+.PHONY: bumps top_scan top_global_place top_scan_stitch top_place top_cts top_global_route top_detailed_route top_eco top_eco_vt top_final top_picture top_map
 
 # bump plan, written into the top's signoff configuration as power sources
 bumps: $(BUILD)/2_4_bumps.toml
@@ -374,6 +375,12 @@ $(BUILD)/6_top_final.gds: $(BUILD)/6_top_final.odb $(BUILD)/klayout/lsu_top.lyt 
 top_picture: $(BUILD)/6_top_final.gds flow/scripts/lsu_top_picture.py
 	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=runs/lsu_top_routed.png \
 	  -r flow/scripts/lsu_top_picture.py 2>&1 | tee $(BUILD)/logs/top_picture.log
+
+# map of the routed top by function, for the README
+top_map: $(BUILD)/6_top_final.odb flow/scripts/lsu_top_map.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd layout_def=$(BUILD)/6_top_final.def \
+	  -rd lefs="$(KLAYOUT_LEFS) $(TILE_ABSTRACT)/lsu_tile.lef" -rd out=runs/lsu_top_map.png \
+	  -r flow/scripts/lsu_top_map.py 2>&1 | tee $(BUILD)/logs/top_map.log
 endif
 
 # Hand-off views of each level from its final database, in build/handoff/LEVEL
