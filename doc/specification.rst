@@ -769,6 +769,10 @@ the tile, and that register drives the tile's ``rst_n``.
      - 4 ``ring_clk`` cycles
      - the ring: flits in flight, region registers, scratch, snapshots and
        fetch state
+   * - ``rst_n`` of a tile
+     - the length of the low of ``core_rst_n & tile_rst_n``, which
+       ``tile_reset_q`` repeats one cycle later
+     - the tile
 
 The 32 cycles of the two ``core_clk`` resets come from the station's view of
 ``cfg_req``. The station must see ``cfg_req`` low through its two-flop
@@ -853,7 +857,8 @@ ports stay there because ``in_ready`` reads 0.
      - within 4 ``core_clk`` cycles of step 5
    * - 7
      - ``tile_rst_n`` rises
-     - at least 32 cycles after it fell and at least 8 cycles after step 5
+     - once its minimum length and its delay after step 5 (see Resets) have
+       passed
    * - 8
      - tile raises ``cfg_req``
      - 2 cycles after step 7 (tile reset register, then ``cfg_req`` register)
