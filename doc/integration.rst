@@ -52,7 +52,8 @@ views from its final database into ``build/handoff/lsu_tile`` and
      - ``lsu_tile_func.sdc``, ``lsu_tile_shift.sdc``; ``lsu_top_func.sdc``,
        ``lsu_top_tiles_off.sdc``, ``lsu_top_shift.sdc`` and
        ``lsu_top_common.sdc``, with ``sdc.tcl``
-     - copied from ``constraints/``
+     - copied from ``constraints/``, with ``sdc.tcl`` from the sign-off
+       installation
    * - UPF (IEEE 1801-2013)
      - ``NAME.upf``
      - copied from ``upf/``; names checked by ``make upf-check``
