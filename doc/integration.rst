@@ -4,13 +4,14 @@ Valet-LSU integration notes
 
 Valet-LSU is delivered as one hard macro, ``lsu_top``, which contains eight
 copies of the hardened tile ``lsu_tile`` in a column at its west side and an
-always-on strip at its east side. The die is 161.692 x 553.734 um (top
-floorplan run), and its signals route up to M7 with the grid up to M9. The
-tiles run on the switched rail ``VDD_TILE``, everything else on the always-on
-``VDD``, and both share ``VSS``. Ports, registers and their timing are given
-in the interface specification, and the design and its budgets in the
-specification. These notes collect what the chip must provide and what it
-receives.
+always-on strip at its east side. The tiles run on the switched rail
+``VDD_TILE``, everything else on the always-on ``VDD``, and both share
+``VSS``. Ports, registers and their timing are given in the interface
+specification, and the design and its budgets in the specification. These
+notes collect what the chip must provide and what it receives. Figures name
+the run that measured them. The top of run lsu_top_restitch_i (commit
+97a88e2) and the tile of run lsu_tile_restitch_b (commit e05b80c) are the
+layouts that the hand-off is built from.
 
 Hand-off views
 ==============
@@ -81,6 +82,382 @@ simulation runs on the synthesized netlists by default. For the hand-off it
 is run on the final databases by setting ``SIM_TOP_NETLIST`` and
 ``SIM_TILE_NETLIST`` (an ``.odb`` is written out to Verilog first).
 
+Outline and pins
+================
+
+Both levels have their core 0.54 um inside the die on every side, and no
+cell is placed in that margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Routing
+     - Supply pins
+   * - ``lsu_tile``
+     - 123.66 x 61.83 (run lsu_tile_restitch_b)
+     - signals M2 to M6, clock M4 to M6
+     - ``VDD`` and ``VSS``, its M6 straps
+   * - ``lsu_top``
+     - 161.692 x 553.734 (run lsu_top_restitch_i)
+     - signals M2 to M7, clock M4 to M7, grid to M9
+     - ``VDD``, ``VDD_TILE`` and ``VSS``, its M9 straps (1.6 um wide, 8 um
+       pitch)
+
+Tile ``t`` sits at x = 4.032 um, y = 8.064 + 67.968 t um, in R0, so the
+channels between tiles are 6.138 um. The pin counts and the reasons for
+these positions are in the specification (Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Ports
+     - Span (um)
+     - Layers
+   * - ``lsu_tile``
+     - west
+     - ``in_valid``, ``in_ready``, ``in_data``
+     - y 1.0 to 60.83
+     - M4 and M6 alternating
+   * - ``lsu_tile``
+     - east
+     - from south to north: out channels 0 and 1, ``rsp_*``, ``req_*``, out
+       channels 2 and 3
+     - y 1.0 to 60.83
+     - M4 and M6 alternating
+   * - ``lsu_tile``
+     - north
+     - ``stat_*``, ``cfg_*``, ``rst_n``, ``scan_*``, ``core_clk``
+     - x 100.58 to 122.66, on a 0.192 um pitch
+     - M5
+   * - ``lsu_top``
+     - west
+     - tile ``t``'s ``in_valid``, ``in_ready``, ``in_data``
+     - beside tile ``t``, y 8.064 + 67.968 t to 69.894 + 67.968 t
+     - M4 and M6
+   * - ``lsu_top``
+     - east
+     - tile ``t``'s ``out_valid``, ``out_ready``, ``out_data``
+     - beside tile ``t``, as on the west edge
+     - M4 and M6
+   * - ``lsu_top``
+     - east
+     - ``bank_req_*``, ``bank_rsp_*``, ``core_clk``, ``ring_clk``
+     - y 231.867 to 321.867, within 45 um of the middle
+     - M4 and M6
+   * - ``lsu_top``
+     - south
+     - ``ring_in``, ``core_rst_n``, ``ring_rst_n``, ``tile_rst_n``,
+       ``tile_iso``
+     - x 128.692 to 160.692, over the strip
+     - M5
+   * - ``lsu_top``
+     - north
+     - ``ring_out``, ``scan_en``, ``scan_in``, ``scan_out``
+     - x 128.692 to 160.692, over the strip
+     - M5
+
+The top's LEF is written by the same abstract step as the tile's (see
+below), so it covers every layer it uses with one obstruction except in a
+band along each pinned edge, where it shows its real wires.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``ring_clk``
+     - Held by the chip
+   * - ``func``
+     - 1.25 ns
+     - 10 ns
+     - ``scan_en`` 0
+   * - ``tiles_off``
+     - 1.25 ns
+     - 10 ns
+     - ``scan_en`` 0, ``tile_iso`` 1 (isolation registers set)
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` 1, ``tile_iso`` 0, ``core_rst_n`` 1
+
+The two clocks are asynchronous to each other and enter on the east edge
+within 45 um of the middle. Inside the macro the ``core_clk`` tree runs north
+and south along the strip, and each tile's clock pin is driven earlier than
+the top's registers by the tile's insertion delay, so that the registers of
+both levels see one mean arrival. The isolation registers and the
+``tile_iso`` synchronizers are in no scan chain, so ``tile_iso`` and
+``core_rst_n`` must be held as above for the whole of ``shift``, or the
+clamps block the tiles' chains.
+
+The insertion delays below were measured by ``make clock-report`` and the
+top's sign-off on the final netlists and extracted parasitics of run
+lsu_top_restitch_i. The port budgets count from the mean arrival at the
+top's registers, so the chip's tree should reach the ``core_clk`` pin that
+much earlier than the neighbours' registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` pin to the top's registers
+     - Tiles' registers against the top's mean
+     - Skew at the port registers (62.5 ps allowed)
+   * - SS
+     - 642.6 to 683.8 ps, mean 660.0 ps
+     - -7.9 to +24.5 ps (30 ps allowed)
+     - 23.8 ps
+   * - TT
+     - not recorded
+     - not recorded
+     - 23.2 ps
+   * - FF
+     - not recorded
+     - +17.4 to +29.7 ps, reported only
+     - 23.2 ps
+
+The clock slew is 35.4 ps at TT against 60 ps allowed (same run). The
+insertion of ``ring_clk`` is not recorded.
+
+Port budgets
+============
+
+Every budget is set against the clock pin of the top's register whose
+arrival lies nearest the mean over all the top's registers at each corner
+(``at_mean_arrival`` in ``sdc.tcl``). The tiles' registers are inside macros
+and do not count. An input with a budget of 500 ps must therefore reach its
+port 500 ps after the edge reaches that register, and must hold until the
+edge reaches it (every minimum delay is 0). An output with 560 ps gives the
+outside 560 ps before the next edge. At SS in run lsu_top_restitch_i the
+mean lies 660.0 ps after the ``core_clk`` pin, so a token input is due about
+1,160 ps after the edge at the pin. Before the clock tree is built the
+reference is the ideal edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``tiles_off``
+     - ``shift``
+   * - ``in_valid``, ``in_data``, ``out_ready``
+     - ``core_clk``
+     - input 500 ps
+     - input 500 ps
+     - input 500 ps
+   * - ``in_ready``, ``out_valid``, ``out_data``
+     - ``core_clk``
+     - output 560 ps
+     - output 560 ps
+     - output 560 ps
+   * - ``bank_req_ready``, ``bank_rsp_valid``, ``bank_rsp_data``,
+       ``bank_rsp_tag``
+     - ``core_clk``
+     - input 680 ps
+     - input 680 ps
+     - input 680 ps
+   * - ``bank_req_valid``, ``bank_req_addr``, ``bank_req_tag``,
+       ``bank_rsp_ready``
+     - ``core_clk``
+     - output 680 ps
+     - output 680 ps
+     - output 680 ps
+   * - ``core_rst_n``, ``tile_rst_n``
+     - ``core_clk``
+     - input 500 ps
+     - input 500 ps
+     - input 500 ps
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - ``core_clk``
+     - 125 ps each way
+     - 125 ps each way
+     - 1,000 ps each way
+   * - ``ring_in``, ``ring_rst_n``, ``scan_in[36]``; ``ring_out``,
+       ``scan_out[36]``
+     - ``ring_clk``
+     - 4,000 ps each way
+     - 4,000 ps each way
+     - 4,000 ps each way
+   * - ``tile_iso``
+     - none
+     - at most 1,250 ps to the first stages of its two synchronizers
+     - the same
+     - the same
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 0
+     - held at 1
+
+The scan budget is a tenth of the ``core_clk`` period, and the other budgets
+keep their values in ``shift``. The constraints drive every input from a
+BUFx2 and the clocks from a BUFx4, and load the token, ring and scan outputs
+with 4 fF and the bank outputs with 8 fF. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps, with 5% derates on cells and nets. Paths between
+``core_clk`` and ``ring_clk`` are bounded to 1,250 ps without clock latency,
+and their hold checks are false. The tile's own budgets, which the top
+meets for its tiles, are in the specification (Tile budgets).
+
+Supplies and bumps
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Power domain
+     - Supplies
+     - Its M9 straps lie over
+   * - ``VDD``
+     - ``PD_TOP``, always on
+     - every cell of the top: crossbar, clamps, ring
+     - the west margin and the strip
+   * - ``VDD_TILE``
+     - ``PD_TILE``, switched by the board regulator
+     - the eight tiles, through their own ``VDD`` pins
+     - the tile column
+   * - ``VSS``
+     - both
+     - everything
+     - the tile column and the strip
+
+The macro holds no power switch. Each rail has its own bumps on a 50 um
+pitch over its region, and the ``VDD_TILE`` and ``VDD`` rows are half a
+pitch off the ``VSS`` rows, so no two pads meet. The IR analysis takes each
+bump as source points every 4 um along the rail's M9 straps under a 16 um
+pad, as the top's bump script writes them into the top's sign-off
+configuration (``make top-bumps``). The coordinates are in the
+specification's bump table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Region
+     - Bumps
+   * - ``VDD_TILE``
+     - over the tile column
+     - 22
+   * - ``VDD``
+     - along the always-on strip and the west margin
+     - 22
+   * - ``VSS``
+     - over the whole die
+     - 33
+
+The static IR drop inside the macro is held to 2.4% of the supply at the
+peak workload's power (0.6% in the tile and 1.8% in the top's grid), which is
+3% at 1.25 times that power. The chip's own grid and package come on top of
+this. The sign-off solves each rail at 0.70 V, the typical supply, with the
+power of the workload run (8.58 mW a tile, 78.74 mW the top with its tiles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile (run lsu_tile_restitch_b)
+     - Top (run lsu_top_restitch_i)
+     - Both at 1.25 times, of 0.70 V
+     - Both at 1.25 times, of 0.63 V
+   * - ``VDD_TILE``
+     - 0.37% (2.58 mV)
+     - 1.35% (9.46 mV)
+     - 2.15%
+     - 2.39%
+   * - ``VSS``
+     - 0.39% (2.71 mV)
+     - 1.30% (9.11 mV)
+     - 2.11%
+     - 2.35%
+   * - ``VDD``
+     -
+     - 0.76% (5.30 mV)
+     - 0.95%
+     - 1.05%
+
+The sums at 1.25 times come from ``make check-targets`` on those sign-off
+results, against 3%. The maps of every rail are in the hand-off.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Rule
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 32 cycles
+     - asserted together with the cache banks, so no response is outstanding
+       after it
+   * - ``tile_rst_n``
+     - ``core_clk``
+     - 32 cycles
+     - rises at least 8 cycles after ``tile_iso`` fell
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 cycles
+     - clears the regions to 0 in the ring and in every tile
+
+All three are synchronous and active low, so both clocks must run while any
+of them is asserted, and each may be asserted alone. A tile reset or a core
+reset loses the tokens that the tiles hold. A ring reset loses the flits in
+flight and the region settings, which software must write again. While
+``core_rst_n`` is low every isolation register is held closed, and the tiles
+are reset with it.
+
+Register ring
+=============
+
+The ring host reaches nine stations on ``ring_clk``: station 0 is the top's
+own (ID, STATUS, SCRATCH), and station ``t+1`` holds tile ``t``'s four
+region registers, its counter fetch and the counter snapshot. A register is
+named by its station in flit bits [28:25] and its number in bits [24:16].
+The flit format and the register map are given in the interface
+specification (Register ring).
+
+Neighbours
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Assumption
+   * - Adjacent arrays, token inputs
+     - ``in_valid`` and ``in_data`` arrive at most 0.50 ns after the clock
+       edge, and a sender holds them until the transfer and never waits for
+       ``in_ready`` before raising ``in_valid``.
+   * - Adjacent arrays, token outputs
+     - ``out_ready`` comes straight from a register of the consumer and
+       arrives at most 0.50 ns after the clock edge, because the tile's out
+       skid uses it in the same cycle. The macro's ``in_ready`` leaves the
+       tile's skid register in the same way, so the sender must use it
+       without a flop. ``in_ready``, ``out_valid`` and ``out_data`` may use
+       0.56 ns outside the macro.
+   * - Adjacent arrays, power-down
+     - Tokens that a tile had accepted before a power-down, a tile reset or a
+       core reset are lost and must be sent again. Tokens still held at the
+       west ports wait there, since ``in_ready`` reads 0.
+   * - Cache banks
+     - A bank returns the 11-bit tag unchanged, answers every request it took
+       exactly once and in any order, and is reset with ``core_rst_n``. Bank
+       ports have 0.68 ns each way.
+   * - Ring host
+     - Drives ``ring_in`` and samples ``ring_out`` on ``ring_clk`` with 4 ns
+       each way. There is no back-pressure, and a flit returns 9 cycles
+       after it entered.
+
 Power sequence
 ==============
 
@@ -114,76 +491,22 @@ follows.
      - at least 32 ``core_clk`` cycles after step 4 and at least 8 cycles
        after step 5
 
-``tile_iso`` must never fall unless ``tile_rst_n`` is low. Every rise of
-``tile_iso`` must be followed by a tile reset before it falls, also when the
-rail is not cut. Responses dropped while the tiles are isolated leave their
-window slots waiting, so an isolation that ends without a reset stops those
-channels for good. ``core_rst_n`` may be asserted while the tiles are off, and
-the clamps stay closed through it.
+Isolation therefore closes before the rail drops and opens only inside a
+tile reset. The clamps close within 4 ``core_clk`` cycles of step 1 and open
+within 4 cycles of step 5, onto outputs that the reset holds at their reset
+values. ``tile_iso`` must never fall unless ``tile_rst_n`` is low. Every rise
+of ``tile_iso`` must be followed by a tile reset before it falls, also when
+the rail is not cut. Responses dropped while the tiles are isolated leave
+their window slots waiting, so an isolation that ends without a reset stops
+those channels for good. ``core_rst_n`` may be asserted while the tiles are
+off, and the clamps stay closed through it.
 
-After step 6 each tile fetches its regions from its ring station by itself,
-which takes a few ``ring_clk`` cycles, and raises ``in_ready`` when it has
-them. The ring keeps the regions and stays readable throughout. While a tile
-is isolated its station's STATUS register shows the off bit, and a counter
+After step 6 each tile fetches its regions from its ring station by itself
+and raises ``in_ready`` when it has them, a few ``ring_clk`` cycles later
+(the cycle counts are in the specification, Power-down and power-up). The
+ring keeps the regions and stays readable throughout. While a tile is
+isolated its station's STATUS register shows the off bit, and a counter
 fetch closes at once with a zero snapshot.
-
-Resets
-======
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Clock
-     - Minimum length
-     - Rule
-   * - ``core_rst_n``
-     - ``core_clk``
-     - 32 cycles
-     - asserted together with the cache banks, so no response is outstanding
-       after it
-   * - ``tile_rst_n``
-     - ``core_clk``
-     - 32 cycles
-     - rises at least 8 cycles after ``tile_iso`` fell
-   * - ``ring_rst_n``
-     - ``ring_clk``
-     - 4 cycles
-     - clears the regions to 0 in the ring and in every tile
-
-All three are synchronous and active low, and each may be asserted alone. A
-tile reset or a core reset loses the tokens that the tiles hold. A ring reset
-loses the flits in flight and the region settings, which software must write
-again.
-
-Clocks and modes
-================
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - ``core_clk``
-     - ``ring_clk``
-     - Held by the chip
-   * - ``func``
-     - 1.25 ns
-     - 10 ns
-     - ``scan_en`` 0
-   * - ``tiles_off``
-     - 1.25 ns
-     - 10 ns
-     - ``scan_en`` 0, ``tile_iso`` 1 (isolation registers set)
-   * - ``shift``
-     - 10 ns
-     - 10 ns
-     - ``scan_en`` 1, ``tile_iso`` 0, ``core_rst_n`` 1
-
-The two clocks are asynchronous to each other. Both enter within 45 um of the
-middle of the east edge. The isolation registers and the ``tile_iso``
-synchronizers are in no scan chain, so ``tile_iso`` and ``core_rst_n`` must be
-held as above for the whole of ``shift``, or the clamps block the tiles'
-chains.
 
 Scan chains
 ===========
@@ -202,75 +525,80 @@ pattern generator must allow for it.
    * - ``4t+k`` (t = 0 to 7, k = 0 to 3)
      - chain ``k`` of tile ``t``
      - ``core_clk``
-     - 1,437, 1,437, 1,437 and 1,435 (tile scan stitch run)
+     - 5,746 in the four chains, split as the stitch along the clock leaves
+       left them
    * - 32 to 35
      - the top's ``core_clk`` chains
      - ``core_clk``
-     - 629 each (top scan stitch run)
+     - 629 each (run lsu_top_first_pass)
    * - 36
      - the top's ring chain
      - ``ring_clk``
-     - 1,169 (top scan stitch run)
+     - 1,169 (run lsu_top_first_pass)
 
-Outside ``shift`` a ``scan_out`` bit shows the last flop of its chain, which
-may be a data register without reset, so it can be unknown until the chain is
-shifted.
+Each level's stitch report in its build folder gives every chain's length and
+its first and last flop. Outside ``shift`` a ``scan_out`` bit shows the last
+flop of its chain, which may be a data register without reset, so it can be
+unknown until the chain is shifted.
 
-Bumps
-=====
+Known limits and open items
+===========================
 
-Each rail has its own bumps on a 50 um pitch over its region, and the IR
-analysis takes each bump as source points on its rail's M9 straps under a
-16 um pad. The coordinates are in the specification's bump table.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Region
-     - Bumps (top bumps run)
-   * - ``VDD_TILE``
-     - over the tile column
-     - 22
-   * - ``VDD``
-     - along the always-on strip and the west margin
-     - 22
-   * - ``VSS``
-     - over the whole die
-     - 33
-
-The static IR drop inside the macro is held to 2.4% of the supply at the peak
-workload's power (0.6% in the tile and 1.8% in the top's grid), which is 3% at
-1.25 times that power. The chip's own grid and package come on top of this.
-
-Neighbours
-==========
+The tile is signed off (run lsu_tile_restitch_b, SIGNOFF PASS) and so is the
+top on the tile's views (run lsu_top_restitch_i, SIGNOFF PASS), but flat
+timing across both levels fails, so the design as a whole is not signed off.
 
 .. list-table::
    :header-rows: 1
 
-   * - Neighbour
-     - Assumption
-   * - Adjacent arrays, token inputs
-     - ``in_valid`` and ``in_data`` arrive at most 0.50 ns after the clock
-       edge, and a sender holds them until the transfer and never waits for
-       ``in_ready`` before raising ``in_valid``.
-   * - Adjacent arrays, token outputs
-     - ``out_ready`` comes straight from a register of the consumer and
-       arrives at most 0.50 ns after the clock edge, because the tile's out
-       skid uses it in the same cycle. The macro's ``in_ready`` leaves the
-       tile's skid register in the same way, so the sender must use it
-       without a flop. ``in_ready``, ``out_valid`` and ``out_data`` may use
-       0.56 ns outside the macro.
-   * - Adjacent arrays, power-down
-     - Tokens that a tile had accepted before a power-down, a tile reset or a
-       core reset are lost and must be sent again. Tokens still held at the
-       west ports wait there, since ``in_ready`` reads 0.
-   * - Cache banks
-     - A bank returns the 11-bit tag unchanged, answers every request it took
-       exactly once and in any order, and is reset with ``core_rst_n``. Bank
-       ports have 0.68 ns each way.
-   * - Ring host
-     - Drives ``ring_in`` and samples ``ring_out`` on ``ring_clk`` with 4 ns
-       each way. There is no back-pressure, and a flit returns 9 cycles
-       after it entered.
+   * - Item
+     - Figure
+     - Run
+   * - Flat timing, ``func`` at SS (pending)
+     - setup -5.0 ps at 25 endpoints, from ``u_isolation_0.iso_q`` into tile
+       0's ``req_addr`` registers through the clamp enable's buffer tree.
+       Counted from the top's own registers, still -5.0 ps at 22 endpoints
+     - lsu_top_restitch_i
+   * - Flat timing, ``tiles_off`` at SS (pending)
+     - setup -1.5 ps at 3 endpoints, ``bank_req_ready[0]`` into
+       ``bank_req_addr[35]`` inside the top. Counted from the top's own
+       registers, +13.6 ps
+     - lsu_top_restitch_i
+   * - The top with the mended tile views, clamp-enable trees and moved
+       isolation clocks
+     - stopped at the threshold-flavor ECO: 50 scan-enable pins at the north
+       end over the 320 ps slew limit, setup -18.5 ps after the ECO's third
+       round. The release run at the same commit stopped at the same step
+     - lsu_top_closure_a (commit ce3c845)
+   * - Tile views under the signed-off top
+     - the top of run lsu_top_restitch_i was timed on the tile's older views,
+       whose checks lacked the tile's derates
+     - lsu_top_restitch_i
+   * - The top's own Liberty views
+     - ``write_timing_model``'s scalar checks, without the top's derates
+     -
+   * - Clock offset between the levels at FF
+     - +17.4 to +29.7 ps, reported but not bounded. The crossings at FF are
+       held by flat timing
+     - lsu_top_restitch_i
+   * - Hold at the scan-enable pins
+     - not timed. Setup is timed by ``make scan-enable-timing``
+     -
+   * - IR drop at the SS corner
+     - not solved. The figures above are solved at 0.70 V and read against
+       0.70 V and 0.63 V
+     - lsu_top_restitch_i, lsu_tile_restitch_b
+   * - Resets
+     - the combinations of ``tile_rst_n`` with the other resets at their
+       minimum length, and a reset in each ``core_clk`` cycle of a transfer
+       between the clocks at the top, are not tested (specification, Reset
+       tests)
+     -
+   * - Loads and writes by other agents
+     - a load that joins a pending fetch can return a value older than its
+       own arrival, so the accelerator orders such writes above this array
+     -
+   * - Isolation without a tile reset
+     - an illegal sequence. The channels whose responses were dropped stop
+       for good
+     -
