@@ -8,10 +8,10 @@ always-on strip at its east side. The tiles run on the switched rail
 ``VDD_TILE``, everything else on the always-on ``VDD``, and both share
 ``VSS``. Ports, registers and their timing are given in the interface
 specification, and the design and its budgets in the specification. These
-notes collect what the chip must provide and what it receives. Figures name
-the run that measured them. The top of run lsu_top_restitch_i (commit
-97a88e2) and the tile of run lsu_tile_restitch_b (commit e05b80c) are the
-layouts that the hand-off is built from.
+notes collect what the chip must provide and what it receives. The top of
+run lsu_top_restitch_i (commit 97a88e2) and the tile of run
+lsu_tile_restitch_b (commit e05b80c) are the layouts that the hand-off is
+built from.
 
 Hand-off views
 ==============
@@ -161,8 +161,8 @@ these positions are in the specification (Floorplan).
      - M5
 
 The top's LEF is written by the same abstract step as the tile's (see
-below), so it covers every layer it uses with one obstruction except in a
-band along each pinned edge, where it shows its real wires.
+Hand-off views), so it covers every layer it uses with one obstruction
+except in a band along each pinned edge, where it shows its real wires.
 
 Clocks and modes
 ================
