@@ -378,9 +378,12 @@ endif
 
 # Hand-off views of each level from its final database, in build/handoff/LEVEL
 #
-#   make handoff               both levels
+#   make handoff               both levels, then the extras below
 #   make handoff-tile          the tile alone
 #   make handoff-top           the top alone, with the tile's views as they are
+#   make handoff-extras        IR maps, power-down log, read-back checks and
+#                              manifests of both levels, on the views as written
+#   make handoff-selftest      each read-back check once on a broken view
 #   make signoff               every level rebuilt to GDS, its views, the sign-off
 #                              of both levels and the project's own checks
 HANDOFF_ROOT ?= build/handoff
@@ -409,11 +412,12 @@ $(error the hand-off views of $(TOP) come from $(FINAL_STAGE): give ABSTRACT_SOU
 endif
 endif
 
-.PHONY: handoff handoff-tile handoff-top handoff_views
+.PHONY: handoff handoff-tile handoff-top handoff_views handoff-extras handoff-selftest
 
 handoff:
 	$(MAKE) LEVEL=lsu_tile ABSTRACT_SOURCE=6_final handoff_views
 	$(MAKE) LEVEL=lsu_top BUILD=$(TOP_BUILD) ABSTRACT_SOURCE=6_top_final handoff_views
+	$(MAKE) $(HANDOFF_EXTRAS) all
 
 handoff-tile:
 	$(MAKE) LEVEL=lsu_tile ABSTRACT_SOURCE=6_final handoff_views
@@ -469,6 +473,16 @@ $(HANDOFF)/sdc.tcl: $(SIGNOFF_SDC)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# The extras read the views as written and rebuild none, so they run from a
+# makefile of their own in which no view has a rule.
+HANDOFF_EXTRAS = -f scripts/handoff/handoff.mk HANDOFF_ROOT=$(HANDOFF_ROOT)
+
+handoff-extras:
+	$(MAKE) $(HANDOFF_EXTRAS) all
+
+handoff-selftest:
+	$(MAKE) $(HANDOFF_EXTRAS) selftest
+
 # make signoff runs every step below once and in order, whatever failed
 # before it. A step whose needs did not pass is not run and fails. The
 # sign-off steps pass only on a last line of SIGNOFF PASS.
@@ -482,7 +496,7 @@ SIGNOFF_MAKE = $(MAKE) THREADS=$(THREADS)
 
 SIGNOFF_STEPS := tile-final tile-abstract top-final top-bumps handoff-tile handoff-top \
   signoff-lsu_tile signoff-lsu_top scan-shift-sim scan-shift-sim-top reset-x-sim powerdown-sim upf-check \
-  flat-timing clock-report scan-enable-timing check-targets
+  handoff-extras flat-timing clock-report scan-enable-timing check-targets
 SIGNOFF_VERDICT_STEPS := signoff-lsu_tile signoff-lsu_top
 
 # levels to GDS, with the tile's views from its routed database
@@ -524,6 +538,14 @@ SIGNOFF_STEP_powerdown-sim = $(SIGNOFF_SIM) powerdown-sim
 SIGNOFF_NEEDS_powerdown-sim := handoff-tile handoff-top
 SIGNOFF_STEP_upf-check = $(SIGNOFF_SIM) upf-check
 SIGNOFF_NEEDS_upf-check := handoff-tile handoff-top
+
+# The rest of the hand-off comes after the simulations, because it takes their
+# power-down log, and after both sign-off runs, because it draws the maps from
+# their IR results. Each run empties its folder first, so the maps are this
+# run's or fail. A sign-off verdict short of PASS does not hold them back.
+SIGNOFF_STEP_handoff-extras = $(SIGNOFF_MAKE) handoff-extras SIM_BUILD=$(SIGNOFF_RUN)/sim \
+  IR_TILE_RUN="make signoff at $$(git describe --always --dirty)" IR_TOP_RUN="make signoff at $$(git describe --always --dirty)"
+SIGNOFF_NEEDS_handoff-extras := handoff-tile handoff-top powerdown-sim
 
 # flat timing, clock arrivals and the targets that the command does not measure
 SIGNOFF_STEP_flat-timing = $(SIGNOFF_MAKE) flat-timing
