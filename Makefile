@@ -394,6 +394,10 @@ SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
 ifeq ($(LEVEL),lsu_top)
 FINAL_STAGE := 6_top_final
 HANDOFF_SDC := $(SDC_FUNC) $(SDC_TILES_OFF) $(SDC_SHIFT) constraints/lsu_top_common.sdc
+# The top's views keep write_timing_model's own arcs. A make started at the
+# tile's level exports the tile's settings, so they are cleared here.
+VIEW_CHECKS :=
+VIEW_CLOCK_SLEW :=
 # The top's views are timed with the tile's views of the same corner.
 ABSTRACT_INPUTS := constraints/lsu_top_common.sdc $(foreach corner,ss tt ff,$(TILE_ABSTRACT)/lsu_tile_$(corner).lib)
 else
