@@ -383,7 +383,8 @@ endif
 #   make handoff-top           the top alone, with the tile's views as they are
 #   make handoff-extras        IR maps, power-down log, read-back checks and
 #                              manifests of both levels, on the views as written
-#   make handoff-selftest      each read-back check once on a broken view
+#   make handoff-selftest      each hand-off check once on a broken view
+#   make handoff-repeat        netlist and SS abstract written twice and compared
 #   make signoff               every level rebuilt to GDS, its views, the sign-off
 #                              of both levels and the project's own checks
 HANDOFF_ROOT ?= build/handoff
@@ -416,7 +417,7 @@ $(error the hand-off views of $(TOP) come from $(FINAL_STAGE): give ABSTRACT_SOU
 endif
 endif
 
-.PHONY: handoff handoff-tile handoff-top handoff_views handoff-extras handoff-selftest
+.PHONY: handoff handoff-tile handoff-top handoff_views handoff-extras handoff-selftest handoff-repeat handoff_repeat
 
 handoff:
 	$(MAKE) LEVEL=lsu_tile ABSTRACT_SOURCE=6_final handoff_views
@@ -486,6 +487,27 @@ handoff-extras:
 
 handoff-selftest:
 	$(MAKE) $(HANDOFF_EXTRAS) selftest
+
+# Both writes run the final stage's database through the same commands as the
+# hand-off netlist and the abstract target, the abstract at SS alone.
+HANDOFF_REPEAT ?= build/handoff_repeat
+
+handoff-repeat:
+	$(MAKE) LEVEL=lsu_tile handoff_repeat
+	$(MAKE) LEVEL=lsu_top BUILD=$(TOP_BUILD) handoff_repeat
+
+handoff_repeat:
+	@test -s $(BUILD)/$(FINAL_STAGE).odb || { echo "no $(BUILD)/$(FINAL_STAGE).odb"; exit 1; }
+	rm -rf $(HANDOFF_REPEAT)/$(TOP)
+	for run in first second; do \
+	  folder=$(HANDOFF_REPEAT)/$(TOP)/$$run; \
+	  mkdir -p $$folder/logs; \
+	  INPUT_DB=$(BUILD)/$(FINAL_STAGE).odb OUTPUT_NETLIST=$$folder/$(TOP).v \
+	    $(OPENROAD) flow/scripts/netlist.tcl > $$folder/logs/netlist.log 2>&1 || { tail -n 5 $$folder/logs/netlist.log; exit 1; }; \
+	  BUILD=$$folder INPUT_DB=$(BUILD)/$(FINAL_STAGE).odb CORNERS=ss \
+	    $(OPENROAD) flow/scripts/abstract.tcl > $$folder/logs/abstract_ss.log 2>&1 || { tail -n 5 $$folder/logs/abstract_ss.log; exit 1; }; \
+	done
+	scripts/handoff/compare_views.sh $(HANDOFF_REPEAT)/$(TOP)/first $(HANDOFF_REPEAT)/$(TOP)/second
 
 # make signoff runs every step below once and in order, whatever failed
 # before it. A step whose needs did not pass is not run and fails. The
