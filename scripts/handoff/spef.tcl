@@ -26,7 +26,8 @@ set report [sta::redirect_string_end]
 # driver touches has no wire, so the extraction writes nothing for it. Every
 # other driver listed is a net without parasitics.
 set sections 0
-set no_wire 0
+set open_outputs 0
+set driver_only 0
 set unannotated {}
 foreach line [split $report \n] {
   if {[string trim $line] eq ""} continue
@@ -46,13 +47,13 @@ foreach line [split $report \n] {
     fail "the annotation report names $driver, which is in neither the pins nor the ports of $design"
   }
   if {$net eq "" || $net eq "NULL"} {
-    incr no_wire
+    incr open_outputs
     continue
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
   if {[llength $loads] + [llength $outputs] == 0} {
-    incr no_wire
+    incr driver_only
     continue
   }
   lappend unannotated $driver
@@ -62,7 +63,7 @@ if {$sections != 2} {
 }
 
 set nets [llength [get_nets *]]
-puts "read-back: $design SPEF on its netlist, $nets nets, [llength $unannotated] driven nets without parasitics, $no_wire drivers without a wire"
+puts "read-back: $design SPEF on its netlist, $nets nets, [llength $unannotated] loaded nets without parasitics, $open_outputs open outputs and $driver_only nets with only a driver"
 if {[llength $unannotated]} {
   fail "[llength $unannotated] nets of $design have no parasitics in $::env(SPEF), for example [lrange $unannotated 0 4]"
 }
