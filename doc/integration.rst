@@ -18,7 +18,9 @@ Hand-off views
 The views are built from a checkout with the installed tools into
 ``build/``, which is never committed. ``make handoff`` writes each level's
 views from its final database into ``build/handoff/lsu_tile`` and
-``build/handoff/lsu_top``; ``make signoff`` rebuilds both levels first.
+``build/handoff/lsu_top``, adds the IR maps and the power-down simulation
+log, reads the views back and writes a manifest of each folder. ``make
+signoff`` rebuilds both levels first.
 
 .. list-table::
    :header-rows: 1
@@ -55,14 +57,28 @@ views from its final database into ``build/handoff/lsu_tile`` and
      - copied from ``constraints/``
    * - UPF (IEEE 1801-2013)
      - ``NAME.upf``
-     - copied from ``upf/``; names checked by ``make upf-check``
-   * - Static IR maps of ``VDD``, ``VDD_TILE`` and ``VSS``
-     - ``build/handoff/ir_maps``
+     - copied from ``upf/``
+   * - Static IR maps, full size
+     - ``ir_lsu_tile_VDD.png`` and ``ir_lsu_tile_VSS.png``, the tile's rails
+       as the tile sees them; ``ir_lsu_top_VDD.png``,
+       ``ir_lsu_top_VDD_TILE.png`` and ``ir_lsu_top_VSS.png``
      - ``make ir-maps``, from the ir check of ``signoff run
        signoff/NAME.toml`` with the bumps from ``make top-bumps``
-   * - Power-down simulation
-     - ``build/sim/powerdown/powerdown.log``
-     - ``make powerdown-sim``
+   * - Power-down simulation (top only)
+     - ``powerdown_sim.log``
+     - ``make powerdown-sim`` on the two hand-off netlists. Only a log that
+       reports ``POWERDOWN PASS`` is copied.
+   * - Manifest
+     - ``manifest.txt``, with the SHA-256, the size in bytes and the name of
+       every other file
+     - ``scripts/handoff/manifest.py``, which fails when a view of this
+       table is missing or empty
+
+The folder can be checked on arrival with ``awk '!/^#/ {print $1 "  " $3}'
+manifest.txt | sha256sum -c``. The maps name the run that they come from when
+``IR_TILE_RUN`` and ``IR_TOP_RUN`` are given, as ``make signoff`` does.
+``make powerdown-sim`` alone runs on the synthesized netlists, and the
+hand-off gives it its own netlists instead.
 
 The tile's LEF covers each routing layer that the tile uses with one
 obstruction, except in a band along each edge that carries pins, as deep as
@@ -75,10 +91,96 @@ wires, so every pin can be reached by a via from above.
 
 The SDC files take their port budgets from the mean clock arrival at the
 registers, through ``at_mean_arrival`` from the sign-off command's own SDC
-procedures, so a tool that reads them needs that file too. The power-down
-simulation runs on the synthesized netlists by default. For the hand-off it
-is run on the final databases by setting ``SIM_TOP_NETLIST`` and
-``SIM_TILE_NETLIST`` (an ``.odb`` is written out to Verilog first).
+procedures, so a tool that reads them needs that file too.
+
+Checking the hand-off
+---------------------
+
+``make handoff-extras`` adds the maps, the log and the manifests to the
+folders as they stand, and reads every view back with the installed tools.
+It rebuilds no view, and the maps need both levels' sign-off results in
+``build/signoff``. In ``make signoff`` it is the step after the simulations
+and after both sign-off runs, whose IR results it draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - Link
+     - the top's netlist links as ``lsu_top`` in OpenROAD against the kit,
+       the tile's LEF and the tile's SS Liberty, every instance has a LEF
+       master and a Liberty cell, and eight of them are ``lsu_tile`` blocks
+   * - Liberty
+     - each level's Liberty at SS, TT and FF parses in OpenSTA, holds the
+       library ``NAME_ss`` (and so on) with the cell ``NAME``, and has the
+       same pins as the level's LEF
+   * - SPEF
+     - each level's SPEF reads without a warning in OpenSTA on the level's
+       netlist, and every net with a load is annotated
+       (``report_parasitic_annotation``). The clock tree's dummy loads have
+       open outputs, and some nets have only a driver. Neither has a wire,
+       so neither is counted.
+   * - UPF
+     - every object that the level's UPF names is in its netlist, by the
+       check of ``make upf-check``
+
+Each check writes its log into ``build/handoff_checks/read_back``. ``make
+handoff-selftest`` gives every check, the manifest and the comparison below
+one broken view each (a LEF without its macro, a Liberty cut short, a SPEF
+cut after 13,000 of its 26,180 nets, a UPF that names a missing register,
+a missing SDC, an empty UPF, a netlist with one line changed) and passes
+only when each of them fails.
+
+``make handoff-repeat`` writes the netlist and the SS abstract of each level
+twice from its final database, with the same commands as the hand-off,
+into ``build/handoff_repeat``, and fails on any difference. The SPEF that the
+abstract writes carries the time of its writing in its ``*DATE`` line, which
+is left out of the comparison. The Liberty and LEF carry no date. The GDS
+and the SPEF of the hand-off come from the final stage, which the comparison
+does not run again.
+
+The checks were run at commit 386c0b7, and the comparison with the commands
+of commit 11fa53b, on the views and final databases of the tile's run
+lsu_tile_restitch_b and the top's run lsu_top_restitch_i. The maps were drawn
+from those runs' sign-off results. The sign-off itself was not run again, and
+``make handoff-extras`` was run on views already written, not through ``make
+signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``lsu_tile``
+     - ``lsu_top``
+   * - Link
+     - (linked in the top)
+     - 27,441 instances, 8 of them ``lsu_tile``
+   * - Liberty
+     - 513 pins at each corner
+     - 2,844 pins at each corner
+   * - SPEF
+     - 26,180 nets, none loaded without parasitics, 477 open outputs
+     - 30,727 nets, none loaded without parasitics, 226 open outputs and 10
+       nets with only a driver
+   * - UPF
+     - 1 name found
+     - 41 names found
+   * - Power-down simulation
+     -
+     - ``POWERDOWN PASS``
+   * - Netlist and SS abstract written twice
+     - the same
+     - the same
+
+On two threads, ``make handoff-extras`` took 7.8 minutes from empty folders:
+47 s for the read-back checks, 25 s for the five maps, 6.6 minutes for the
+power-down simulation and 1 s for the manifests. Run again on the same views
+it took 35 s, because the maps and the simulation log were up to date. In
+``make signoff`` it takes the log of the simulation step. ``make
+handoff-selftest`` took 23 s. ``make handoff-repeat`` took 12.5 minutes, of
+which 10 were the tile's two abstracts with their slew tables, so ``make
+signoff`` does not run it.
 
 Power sequence
 ==============
