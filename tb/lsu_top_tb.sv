@@ -255,6 +255,11 @@ module lsu_top_tb;
   // lanes that have offered no value since the tiles' reset acted
   logic [31:0] out_fresh = '0;
 
+  // edges at which the tiles' reset ended and in_ready rose after it
+  longint tiles_released_cycle = 0;
+  longint in_ready_rise_cycle = 0;
+  bit     in_ready_low = 1'b1;
+
   // token making
   function automatic logic [31:0] make_token(int lane);
     int tile;
@@ -629,6 +634,14 @@ module lsu_top_tb;
       stability_exempt--;
     end
 
+    if (pair_low_history[1:0] == 2'b10) begin
+      tiles_released_cycle = cycle;
+    end
+    if (in_ready !== '0 && in_ready_low && in_ready_rise_cycle <= tiles_released_cycle) begin
+      in_ready_rise_cycle = cycle;
+    end
+    in_ready_low = (in_ready === '0);
+
     check_held_outputs();
     check_fresh_outputs();
     check_stability();
@@ -744,6 +757,8 @@ module lsu_top_tb;
   longint       ring_access_id = -1;
   bit           ring_release;
   bit           ring_reset_acted = 1'b0;
+  longint       ring_sent_cycle[longint];
+  event         ring_tick;
 
   function automatic void check_ring_flit(logic [31:0] sent, logic [31:0] got);
     int station;
@@ -806,6 +821,7 @@ module lsu_top_tb;
       ring_send_t item;
       item = ring_send_queue.pop_front();
       next_ring_in = item.flit;
+      ring_sent_cycle[item.id] = ring_cycle;
       ring_expect_queue.push_back('{flit: item.flit, id: item.id, due: ring_cycle + RING_LATENCY + 1});
       if (item.flit[30] && item.flit[28:25] >= 1 && item.flit[28:25] <= 8 && item.flit[24:16] < 4 && !strict_region_writes) begin
         int tile;
@@ -816,6 +832,7 @@ module lsu_top_tb;
       end
     end
     ring_in <= next_ring_in;
+    -> ring_tick;
   end
 
   // ring accesses for the tests
@@ -856,6 +873,7 @@ module lsu_top_tb;
     flit = lost ? 32'h0 : ring_results[id];
     ring_results.delete(id);
     ring_lost.delete(id);
+    ring_sent_cycle.delete(id);
   endtask
 
   task automatic ring_read(int station, int register, output logic [15:0] data);
@@ -1814,97 +1832,274 @@ module lsu_top_tb;
   endtask
 
   // resets at their minimum length, alone and together, from random starts
-  // and in every cycle of a configuration and a counter transfer
+  // and in every cycle of a region fetch and a counter fetch
+  localparam int RESET_CORE = 0;
+  localparam int RESET_TILE = 1;
+  localparam int RESET_RING = 2;
+
+  task automatic pulse_reset(int kind);
+    case (kind)
+      RESET_CORE: pulse_core_reset();
+      RESET_TILE: pulse_tile_reset();
+      default: pulse_ring_reset(RING_RESET_CYCLES, 1'b0);
+    endcase
+  endtask
+
+  task automatic wait_ring_cycle(longint target);
+    while (ring_cycle < target) begin
+      @(ring_tick);
+    end
+  endtask
+
+  // ring edge at which a tile's station takes a flit sent on ring_in (F0)
+  task automatic station_edge(longint id, int tile, output longint fetch_edge);
+    while (!ring_sent_cycle.exists(id)) begin
+      @(ring_tick);
+    end
+    fetch_edge = ring_sent_cycle[id] + 2 + tile;
+  endtask
+
+  // STATUS and the four counter registers of one station, read in one pass
+  // of the ring and again until done reads 1
+  task automatic read_snapshot(int tile, output logic [15:0] status, output logic [31:0] issued,
+                               output logic [31:0] merged);
+    logic [15:0] part[5];
+    int polls;
+    polls = 0;
+    do begin
+      longint ids[$];
+      logic [31:0] flit;
+      bit lost;
+      ids.delete();
+      for (int index = 0; index < 5; index++) begin
+        ids.push_back(ring_post(1'b0, tile + 1, 4 + index, 16'h0));
+      end
+      foreach (ids[index]) begin
+        ring_collect(ids[index], flit, lost);
+        if (lost) begin
+          fail($sformatf("tile %0d register %0d read lost after a reset", tile, 4 + index));
+        end
+        part[index] = flit[15:0];
+      end
+      polls++;
+    end while (!part[0][0] && polls < 20);
+    status = part[0];
+    issued = {part[2], part[1]};
+    merged = {part[4], part[3]};
+    if (!status[0]) begin
+      fail($sformatf("tile %0d counter fetch never closed after a reset", tile));
+    end
+  endtask
+
+  // a new fetch of one tile against its model
+  task automatic fetch_and_check(int tile);
+    logic [15:0] status;
+    logic [31:0] issued;
+    logic [31:0] merged;
+    ring_write(tile + 1, 4, 16'h1);
+    read_snapshot(tile, status, issued, merged);
+    if (status[1] !== 1'b0) begin
+      fail($sformatf("tile %0d reads off while powered", tile));
+    end
+    tile_model[tile].check_counters(issued, merged, status[2], cycle);
+  endtask
+
+  // two tokens on every lane, then every token answered
+  task automatic burst();
+    int waited;
+    set_traffic(0, LANES - 1, 100, MODE_MIXED, 100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_budget[lane] = 2;
+    end
+    waited = 0;
+    while (waited < 400) begin
+      bit spent;
+      spent = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        spent = spent && lane_budget[lane] == 0;
+      end
+      if (spent) begin
+        break;
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+    quiesce();
+  endtask
+
   task automatic test_reset_sweep();
-    for (int round = 0; round < 6; round++) begin
-      int kinds;
-      set_traffic(0, LANES - 1, random_range(30, 100), MODE_MIXED, random_range(20, 100));
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bank_ready_rate[bank] = random_range(30, 100);
+    int start_offset[3][3];
+    int region_fetch_cycles;
+    int counter_fetch_cycles;
+
+    // Every set of the three resets from random traffic. A set of two or
+    // three runs once with all starting together and twice staggered, once
+    // in each order, as core, tile and ring cycles after the round's start.
+    start_offset = '{'{0, 0, 0}, '{0, 12, 24}, '{24, 12, 0}};
+    for (int kinds = 1; kinds < 8; kinds++) begin
+      int patterns;
+      patterns = (kinds == 1 || kinds == 2 || kinds == 4) ? 1 : 3;
+      for (int pattern = 0; pattern < patterns; pattern++) begin
+        set_traffic(0, LANES - 1, random_range(30, 100), MODE_MIXED, random_range(20, 100));
+        for (int bank = 0; bank < BANKS; bank++) begin
+          bank_ready_rate[bank] = random_range(30, 100);
+        end
+        for (int index = 0; index < 6; index++) begin
+          void'(ring_post(1'b0, random_range(1, 8), random_range(0, 8), 16'h0));
+        end
+        wait_cycles(random_range(60, 200));
+        $display("NOTE reset set core %0d tile %0d ring %0d, starts %0d %0d %0d, cycle %0d", kinds[RESET_CORE],
+                 kinds[RESET_TILE], kinds[RESET_RING], start_offset[pattern][RESET_CORE],
+                 start_offset[pattern][RESET_TILE], start_offset[pattern][RESET_RING], cycle);
+        fork
+          if (kinds[RESET_CORE]) begin
+            wait_cycles(start_offset[pattern][RESET_CORE]);
+            pulse_core_reset();
+          end
+          if (kinds[RESET_TILE]) begin
+            wait_cycles(start_offset[pattern][RESET_TILE]);
+            pulse_tile_reset();
+          end
+          if (kinds[RESET_RING]) begin
+            wait_cycles(start_offset[pattern][RESET_RING]);
+            pulse_ring_reset(RING_RESET_CYCLES, 1'b0);
+          end
+        join
+        ring_idle();
+        wait_tiles_open();
+        wait_cycles(kinds[RESET_RING] ? REGION_SETTLE_CYCLES : 60);
+        quiesce();
+        if (kinds[RESET_RING]) begin
+          check_regions();
+        end
+        check_all_counters();
+        if (kinds[RESET_RING]) begin
+          write_regions(1'b1);
+        end
       end
-      for (int index = 0; index < 6; index++) begin
-        void'(ring_post(1'b0, random_range(1, 8), random_range(0, 8), 16'h0));
-      end
-      wait_cycles(random_range(60, 300));
-      kinds = random_range(1, 7);
-      fork
-        if (kinds[0]) begin
-          wait_cycles(random_range(0, 20));
-          pulse_core_reset();
-        end
-        if (kinds[1]) begin
-          wait_cycles(random_range(0, 20));
-          pulse_tile_reset();
-        end
-        if (kinds[2]) begin
-          wait_cycles(random_range(0, 20));
-          pulse_ring_reset(RING_RESET_CYCLES, 1'b0);
-        end
-      join
-      ring_idle();
-      wait_tiles_open();
-      wait_cycles(REGION_SETTLE_CYCLES);
-      quiesce();
-      check_regions();
-      check_all_counters();
-      write_regions(1'b1);
-      wait_cycles(REGION_SETTLE_CYCLES);
     end
 
-    // in each cycle of the configuration transfer after a tile reset
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 64; offset += 5) begin
+    // Region fetch after a tile reset. Its length, from the first edge out
+    // of reset to the edge at which the bench sees in_ready, is measured
+    // once. Every start is aligned to a ring_clk edge, so the fetch has the
+    // same ring phase in every pass.
+    burst();
+    set_traffic(0, LANES - 1, 100, MODE_MISS, 100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_budget[lane] = 2;
+    end
+    @(posedge ring_clk);
+    pulse_tile_reset();
+    wait_cycles(200);
+    region_fetch_cycles = int'(in_ready_rise_cycle - tiles_released_cycle);
+    $display("NOTE region fetch takes %0d core cycles", region_fetch_cycles);
+    if (region_fetch_cycles < 4 || region_fetch_cycles > 48) begin
+      fail($sformatf("region fetch took %0d core cycles after a tile reset", region_fetch_cycles));
+    end
+    quiesce();
+
+    // a second reset starting in each core cycle of that fetch, and one past it
+    for (int kind = RESET_CORE; kind <= RESET_TILE; kind++) begin
+      for (int offset = 0; offset <= region_fetch_cycles + 1; offset++) begin
         set_traffic(0, LANES - 1, 100, MODE_MISS, 100);
         for (int lane = 0; lane < LANES; lane++) begin
           lane_budget[lane] = 2;
         end
+        @(posedge ring_clk);
         pulse_tile_reset();
         wait_cycles(offset);
-        case (kind)
-          0: pulse_ring_reset(RING_RESET_CYCLES, 1'b0);
-          1: pulse_core_reset();
-          default: pulse_tile_reset();
-        endcase
+        if (offset == region_fetch_cycles + 1) begin
+          @(negedge core_clk);
+          if (in_ready_rise_cycle <= tiles_released_cycle) begin
+            fail($sformatf("region fetch still open %0d cycles after a tile reset", offset));
+          end
+        end
+        pulse_reset(kind);
         wait_tiles_open();
         quiesce();
-        if (kind == 0) begin
-          check_regions();
-          write_regions(1'b1);
-          wait_cycles(REGION_SETTLE_CYCLES);
-        end
       end
     end
 
-    // in each cycle of a counter fetch
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 10; offset++) begin
+    // ring_rst_n in each ring cycle of that fetch
+    for (int offset = 0; offset < 64; offset += 5) begin
+      set_traffic(0, LANES - 1, 100, MODE_MISS, 100);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_budget[lane] = 2;
+      end
+      pulse_tile_reset();
+      wait_cycles(offset);
+      pulse_ring_reset(RING_RESET_CYCLES, 1'b0);
+      wait_tiles_open();
+      quiesce();
+    end
+    check_regions();
+    write_regions(1'b1);
+    wait_cycles(REGION_SETTLE_CYCLES);
+
+    // Counter fetch. F0 is the ring edge at which the station takes the
+    // FETCH write, and the handshake closes at F0 + 4 ring edges. A core
+    // reset starts in each core cycle from F0 to past that close, and a ring
+    // reset in each ring cycle from F0 - 1 to F0 + 5.
+    counter_fetch_cycles = int'($ceil(4.0 * ring_period_ns / core_period_ns));
+    for (int kind = RESET_CORE; kind <= RESET_RING; kind++) begin
+      int last;
+      last = (kind == RESET_RING) ? 6 : counter_fetch_cycles + 2;
+      for (int offset = 0; offset <= last; offset++) begin
+        int tile;
         longint id;
-        logic [31:0] flit;
-        bit lost;
-        set_traffic(0, LANES - 1, 100, MODE_MIXED, 100);
-        for (int lane = 0; lane < LANES; lane++) begin
-          lane_budget[lane] = 3;
+        longint fetch_edge;
+        logic [31:0] before_issued;
+        logic [31:0] before_merged;
+        bit before_error;
+        logic [15:0] status;
+        logic [31:0] issued;
+        logic [31:0] merged;
+        bit match_before;
+        bit match_zero;
+
+        tile = (kind == RESET_RING) ? 1 + offset % 7 : offset % TILES;
+        burst();
+        before_issued = 32'(tile_model[tile].expected_issued());
+        before_merged = 32'(tile_model[tile].expected_merged());
+        before_error = tile_model[tile].expected_error();
+        id = ring_post(1'b1, tile + 1, 4, 16'h1);
+        station_edge(id, tile, fetch_edge);
+        if (kind == RESET_RING) begin
+          wait_ring_cycle(fetch_edge + offset - 3);
+        end else begin
+          wait_ring_cycle(fetch_edge);
+          repeat (offset) @(posedge core_clk);
         end
-        quiesce();
-        id = ring_post(1'b1, random_range(1, 8), 4, 16'h1);
-        repeat (offset + 1) @(posedge ring_clk);
-        repeat (random_range(0, 7)) @(posedge core_clk);
-        case (kind)
-          0: pulse_ring_reset(RING_RESET_CYCLES, 1'b0);
-          1: pulse_core_reset();
-          default: pulse_tile_reset();
-        endcase
-        ring_collect(id, flit, lost);
+        pulse_reset(kind);
         ring_idle();
-        wait_cycles(REGION_SETTLE_CYCLES);
-        check_all_counters();
-        if (kind == 0) begin
-          write_regions(1'b1);
-          wait_cycles(REGION_SETTLE_CYCLES);
+
+        // the fetch closes with the counts from before the reset or with zeros
+        read_snapshot(tile, status, issued, merged);
+        match_before = issued === before_issued && merged === before_merged && status[2] === before_error;
+        match_zero = issued === 32'h0 && merged === 32'h0 && status[2] === 1'b0;
+        if (kind == RESET_RING ? !match_zero : !(match_before || match_zero)) begin
+          fail($sformatf("tile %0d fetch across a reset of kind %0d at offset %0d gave issued %0d merged %0d error %0d, before %0d %0d %0d",
+                         tile, kind, offset, issued, merged, status[2], before_issued, before_merged,
+                         before_error));
         end
+
+        // A reset that starts before stat_req changes must cancel the
+        // snapshot, and one that starts after the close must leave it.
+        if (kind != RESET_RING && offset == 0 && !match_zero) begin
+          fail($sformatf("tile %0d fetch kept its counts across a reset that started at F0", tile));
+        end
+        if (kind != RESET_RING && offset == last && !match_before) begin
+          fail($sformatf("tile %0d fetch lost its counts to a reset after it closed", tile));
+        end
+        fetch_and_check(tile);
+      end
+      if (kind == RESET_RING) begin
+        write_regions(1'b1);
+        wait_cycles(REGION_SETTLE_CYCLES);
       end
     end
     quiesce();
+    check_regions();
     check_all_counters();
   endtask
 
