@@ -337,9 +337,13 @@ both levels, and each is shown by the failing case given.
        24 ps after the top's mean at SS, 127 ps after the tile registers
        that they reach.
      - medium
-     - Each moves one stage up its tree, unless that would put it over
-       45 ps ahead of the mean (the port-skew bound is 62.5 ps).
-     - ``reports/4_top_cts_isolation_clock.txt``, top sign-off port skew
+     - Moving them one stage up the tree (run lsu_top_closure_b) put them on
+       trunk nets, 110 ps of clock slew at TT against 60 ps. With the
+       clamp-enable trees their paths kept 207 to 375 ps of setup slack, so
+       they stay on their own leaves near the mean, and the tree stage
+       reports their arrivals.
+     - ``reports/4_top_cts_isolation_clock.txt``, top sign-off clock slew and
+       port skew, ``make flat-timing``
    * - 29
      - ``make ci`` printed a fixed "7 passed, 0 failed" line that counted
        nothing.

@@ -118,17 +118,14 @@ for {set step 0} {$step < 12} {incr step} {
 detailed_placement
 estimate_parasitics -placement
 
-# Isolation registers ahead of the mean
-# An isolation register starts the paths through its tile's clamp-enable
-# tree into the tile's input gates and registers and into the top's clamp
-# paths, and no path of any length ends on it but the synchronized
-# tile_iso. It is therefore clocked ahead of the mean where the port-skew
-# bound allows: the far-sink split left all eight on buffers of their own at
-# +24 ps at SS (run lsu_top_restitch_i), 127 ps after the tile 0 registers
-# that they reach. Each moves from its own buffer's output to that buffer's
-# input net, one stage up the tree. A buffer left without loads is removed.
-
-# Arrivals are read off the search, which an edit leaves out of date.
+# Isolation registers' clock
+# The isolation registers stay on the leaves that the far-sink split gives
+# them. Moving each one stage up the tree, onto its leaf buffer's input net
+# (run lsu_top_closure_b), put it on a trunk net: its clock pin saw 110 ps at
+# TT against sign-off's 60 ps clock-slew limit. With the clamp-enable trees
+# built at placement, their paths kept 207 to 375 ps of setup slack in that
+# run, so an early clock buys nothing. Their arrivals are reported against
+# the mean, which the port-skew bound of 62.5 ps limits.
 proc rising_arrival_ss {pin} {
   sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -138,47 +135,14 @@ proc rising_arrival_ss {pin} {
   sta::time_sta_ui [dict get $arrivals core_clk ss]
 }
 
-# A register that one stage up would put more than 45 ps ahead of the mean
-# stays on its leaf: the bound is 62.5 ps, and extracted wires moved these
-# arrivals by up to 15 ps against the placement estimate.
-set iso_earliest 45.0
 set iso_report [open $build/reports/4_top_cts_isolation_clock.txt w]
 set mean [mean_clock_arrival core_clk ss]
 foreach register [get_cells u_isolation_*.iso_q*] {
   set name [get_full_name $register]
-  set clock_pin [get_pins $name/CLK]
-  set before [rising_arrival_ss $clock_pin]
-  set iterm [[ord::get_db_block] findITerm $name/CLK]
-  set leaf_net [$iterm getNet]
-  set leaf_buffer ""
-  foreach driver [$leaf_net getITerms] {
-    if {[$driver isOutputSignal]} {
-      set leaf_buffer [$driver getInst]
-    }
-  }
-  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    fail "$name is not clocked from a buffer"
-  }
-  set parent_net [[$leaf_buffer findITerm A] getNet]
-  $iterm disconnect
-  $iterm connect $parent_net
-  estimate_parasitics -placement
-  set after [rising_arrival_ss [get_pins $name/CLK]]
-  if {$after < $mean - $iso_earliest} {
-    $iterm disconnect
-    $iterm connect $leaf_net
-    estimate_parasitics -placement
-    puts $iso_report [format "%-32s kept on %s at %.1f ps (%+.1f), since one stage up gives %+.1f" \
-      $name [$leaf_net getName] $before [expr {$before - $mean}] [expr {$after - $mean}]]
-    continue
-  }
-  set remaining [llength [lmap load [$leaf_net getITerms] {if {[$load isInputSignal]} {set load} else continue}]]
-  if {$remaining == 0} {
-    puts $iso_report "removed [$leaf_buffer getName], which clocked $name alone"
-    odb::dbInst_destroy $leaf_buffer
-  }
-  puts $iso_report [format "%-32s from %-24s %7.1f ps (%+.1f) to %-24s %7.1f ps (%+.1f) against the mean %.1f ps" \
-    $name [$leaf_net getName] $before [expr {$before - $mean}] [$parent_net getName] $after [expr {$after - $mean}] $mean]
+  set arrival [rising_arrival_ss [get_pins $name/CLK]]
+  set net [[[ord::get_db_block] findITerm $name/CLK] getNet]
+  puts $iso_report [format "%-32s on %-28s %7.1f ps (%+.1f) against the mean %.1f ps" \
+    $name [$net getName] $arrival [expr {$arrival - $mean}] $mean]
 }
 close $iso_report
 puts [read [open $build/reports/4_top_cts_isolation_clock.txt]]
