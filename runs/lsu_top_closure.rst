@@ -62,8 +62,21 @@ views, beside the release run below::
 The pins left over their limit are the scan-enable pins of the ``cfg_region``
 registers and of ring station 7 at the north end, on the ``scan_en`` tree,
 which every repair round left within 3% of 320 ps and the last round
-pushed over. Round 3 also lost 27 ps of setup. Neither was diagnosed in
-this session. No sign-off and no flat timing ran on this run.
+pushed over. Round 3 also lost 27 ps of setup. No sign-off and no flat
+timing ran on this run.
+
+The cause, read off the ECO's database and its round-3 extraction: repair
+had left ``scan_en`` as nets of up to 79 loads along the north rows (a
+BUFx10 at 210 ps on placement's estimate), and after routing the far SE
+pins saw 389 to 416 ps behind a BUFx24 whose own output was at 27 ps, so
+the wire was the delay. Each ECO round put one more buffer beside the
+driver (``wire14355``, ``wire14517``, ``wire14859``, all within 1 um), whose
+new net had no parasitics until the next extraction, so the pins never
+moved. Placement now builds the ``scan_en`` tree itself, like the
+clamp-enable trees: 3,693 loads cut into 256 leaves of at most 16
+(BUFx4f), then 32 and 4 branches of at most 12 (BUFx12f). And since every
+ECO round routes every net again, slack moves by tens of ps between rounds,
+so the ECO now keeps the best measured round when the margins are not met.
 
 Release run (commit ce3c845)
 ----------------------------
@@ -72,3 +85,65 @@ Release run (commit ce3c845)
 (68 min), tile-abstract, top-bumps, handoff-tile, signoff-lsu_tile and
 scan-shift-sim passed. top-final failed at the same step, with the same
 figures, and every step that needs it failed as not run.
+
+Run lsu_top_closure_b (commit 6323730)
+--------------------------------------
+
+``make top-top_final TOP_BUILD=build/lsu_top THREADS=8`` from placement::
+
+    3_top_place            wns +42.7                  23,678 cells; scan_en tree 256 + 32 + 4 buffers, worst SE slew 151 ps (estimate)
+    4_top_cts              wns +19.4   hold +9.4      isolation registers 6 of 8 one stage up
+    5_1_top_global_route   before repair -5.7 / +5.9, round 1 +4.0 / +6.6
+    5_3_top_eco round 0    -16.0 / +3.9   109 pins near a limit, 80 over
+                round 1    +3.4 / +5.8    none near   margins met, round 1 kept
+    5_4_top_eco_vt         no swap
+    6_top_final            +3.4 / +5.8    27,933 cells
+
+Round 0's worst paths ran from ``core_rst_n`` into the bank arbiters and
+response skids, through repair's reset nets of 54 to 80 loads, which after
+routing were 1.5 to 1.9 times slower than placement's estimate, like
+``scan_en`` before. One ECO round mended them. A placement repair with a
+fanout limit of 24 over the whole design was tried and dropped: placement
+setup fell from +42.7 to +1.4 ps.
+
+``make flat-timing`` on the final netlists and parasitics of this run and
+of tile run lsu_tile_restitch_b passed every mode and corner for the first
+time. Against run lsu_top_restitch_i's layout, timed by the same scripts
+(the new budget reference):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Class
+     - lsu_top_restitch_i
+     - lsu_top_closure_b
+   * - func, SS
+     - setup between the levels
+     - -5.0 ps
+     - +26.1 ps
+   * - func and tiles_off, SS
+     - setup inside the top
+     - +13.6 ps
+     - +2.5 ps (``core_rst_n`` into a response skid)
+   * - func, FF
+     - hold inside the top
+     - +6.9 ps
+     - +5.8 ps
+   * - func, FF
+     - hold between the levels
+     - +5.9 ps
+     - +15.0 ps
+   * - every mode
+     - tile's own paths, setup at SS and hold at FF
+     - +20.7 and +13.9 ps
+     - +20.7 and +13.9 ps
+
+The isolation registers' paths, the old worst, kept 207 to 375 ps of setup
+slack at SS on the top alone. The top's sign-off of this run failed one
+check: the clock slew at TT on five isolation registers, 110.2 ps against
+60 ps, since one stage up put each on a trunk net (``clknet_4_*``). Every
+other check that ran passed (setup, hold, slew, IR, LVS, routing, gatesim
+on the new bench), and the run was stopped before DRC and mutants, its
+verdict known. The isolation registers now stay on their own leaves: their
+slack does not need an early clock.

@@ -66,3 +66,6 @@ lsu_top_closure_a,lsu_top,3_top_place,42.9,0.0,,,,,ce3c845,mended tile views; cl
 lsu_top_closure_a,lsu_top,4_top_cts,10.6,0.0,10.8,,,,ce3c845,5 of 8 isolation registers one stage up the tree (-32.0 to -43.9 ps from the mean)
 lsu_top_closure_a,lsu_top,5_3_top_eco,-18.5,,5.2,,0,,ce3c845,margins not met after 3 rounds; 50 scan-enable pins near the slew limit
 lsu_top_closure_a,lsu_top,5_4_top_eco_vt,-11.6,,5.2,,,,ce3c845,FLOW FAIL: 50 pins over the slew limit (scan_en tree at the north end)
+lsu_top_closure_b,lsu_top,3_top_place,42.7,0.0,,,,,6323730,scan_en tree built at placement (256 leaves of at most 16 loads)
+lsu_top_closure_b,lsu_top,5_3_top_eco,3.4,0.0,5.8,,0,,6323730,margins met after one round (round 0: -16.0 / +3.9 with 80 pins over a limit)
+lsu_top_closure_b,lsu_top,6_top_final,3.4,0.0,5.8,,,,6323730,27933 cells; flat timing passes every mode and corner; top sign-off fails clock slew at TT on 5 isolation registers (110.2 ps against 60)
