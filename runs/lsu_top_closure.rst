@@ -147,3 +147,39 @@ other check that ran passed (setup, hold, slew, IR, LVS, routing, gatesim
 on the new bench), and the run was stopped before DRC and mutants, its
 verdict known. The isolation registers now stay on their own leaves: their
 slack does not need an early clock.
+
+Run lsu_top_closure_c (commit d7343a0)
+--------------------------------------
+
+The same flow from the tree stage, with the isolation registers on their
+own leaves (+16.0 ps at most against the mean at SS)::
+
+    4_top_cts              wns +20.0   hold +9.9
+    5_1_top_global_route   before repair -28.4 / +5.9, round 1 +4.5 / +0.6
+    5_3_top_eco round 0    -11.9 / +3.0   9 pins over a limit
+                round 1     +5.2 / -0.8
+                round 2     -0.4 / +6.9   (6 nets changed)
+                round 3     +6.1 / +7.2   margins met, round 3 kept
+    5_4_top_eco_vt         no swap
+    6_top_final            +6.1 / +7.2    27,998 cells, 52 SLVT
+
+Round 2 changed six nets and round 3 moved setup by 6.5 ps, which is the
+noise of routing every net again. Setup and hold traded places in rounds 1
+and 2: the hold buffers of round 2 went onto ``bank_req_addr`` inputs that
+``bank_req_ready`` reaches late.
+
+``make flat-timing`` on this run and tile run lsu_tile_restitch_b passes
+every mode and corner::
+
+    Mode       Corner Check   Flat tile  Tile alone  Flat top  Top alone  Crossing
+    func       SS     setup        20.7        20.7      24.6        6.1      54.8
+    func       FF     hold         13.9        13.8       0.9        7.2      13.0
+    tiles_off  SS     setup        26.0        20.7      24.6          -     162.2
+    shift      FF     hold         13.9        13.8       0.9          -      13.0
+
+The worst flat hold, +0.9 ps at FF, runs from the ``bank_rsp_data[106]``
+input into bank 1's response skid. The clock report puts every tile's
+registers -21.1 to -7.6 ps from the top's mean at SS, and ``make
+scan-enable-timing`` gives 1,987 ps from ``scan_en`` to its farthest SE pin
+against the 10 ns shift period, at 107 ps of slew at most. The top's whole
+sign-off of this run is in ``runs/signoff.csv``.

@@ -69,3 +69,6 @@ lsu_top_closure_a,lsu_top,5_4_top_eco_vt,-11.6,,5.2,,,,ce3c845,FLOW FAIL: 50 pin
 lsu_top_closure_b,lsu_top,3_top_place,42.7,0.0,,,,,6323730,scan_en tree built at placement (256 leaves of at most 16 loads)
 lsu_top_closure_b,lsu_top,5_3_top_eco,3.4,0.0,5.8,,0,,6323730,margins met after one round (round 0: -16.0 / +3.9 with 80 pins over a limit)
 lsu_top_closure_b,lsu_top,6_top_final,3.4,0.0,5.8,,,,6323730,27933 cells; flat timing passes every mode and corner; top sign-off fails clock slew at TT on 5 isolation registers (110.2 ps against 60)
+lsu_top_closure_c,lsu_top,4_top_cts,20.0,0.0,9.9,,,,d7343a0,isolation registers on their own leaves
+lsu_top_closure_c,lsu_top,5_3_top_eco,6.1,0.0,7.2,,0,,d7343a0,margins met in round 3 (rounds: -11.9/+3.0; +5.2/-0.8; -0.4/+6.9; +6.1/+7.2)
+lsu_top_closure_c,lsu_top,6_top_final,6.1,0.0,7.2,,,,d7343a0,27998 cells; flat timing passes every mode and corner (hold at FF +0.9 ps inside the top)
