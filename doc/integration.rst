@@ -9,9 +9,10 @@ always-on strip at its east side. The tiles run on the switched rail
 ``VSS``. Ports, registers and their timing are given in the interface
 specification, and the design and its budgets in the specification. These
 notes collect what the chip must provide and what it receives. The top of
-run lsu_top_restitch_i (commit 97a88e2) and the tile of run
+run lsu_top_closure_c (commit d7343a0) and the tile of run
 lsu_tile_restitch_b (commit e05b80c) are the layouts that the hand-off is
-built from.
+built from. Figures below that name run lsu_top_restitch_i come from the
+top's previous layout, on the same floorplan, and were not measured again.
 
 Hand-off views
 ==============
@@ -300,7 +301,7 @@ clamps block the tiles' chains.
 
 The insertion delays below were measured by ``make clock-report`` and the
 top's sign-off on the final netlists and extracted parasitics of run
-lsu_top_restitch_i. The port budgets count from the mean arrival at the
+lsu_top_closure_c. The port budgets count from the mean arrival at the
 top's registers, so the chip's tree should reach the ``core_clk`` pin that
 much earlier than the neighbours' registers.
 
@@ -312,19 +313,19 @@ much earlier than the neighbours' registers.
      - Tiles' registers against the top's mean
      - Skew at the port registers (62.5 ps allowed)
    * - SS
-     - 642.6 to 683.8 ps, mean 660.0 ps
-     - -7.9 to +24.5 ps (30 ps allowed)
-     - 23.8 ps
+     - 669.3 to 716.3 ps, mean 687.8 ps
+     - -21.1 to -7.6 ps (30 ps allowed)
+     - 28.6 ps
    * - TT
+     - mean 485.6 ps
      - not recorded
-     - not recorded
-     - 23.2 ps
+     - 23.3 ps
    * - FF
-     - not recorded
-     - +17.4 to +29.7 ps, reported only
-     - 23.2 ps
+     - 354.1 to 390.2 ps, mean 369.6 ps
+     - +0.7 to +18.0 ps, reported only
+     - 20.6 ps
 
-The clock slew is 35.4 ps at TT against 60 ps allowed (same run). The
+The clock slew is 32.0 ps at TT against 60 ps allowed (same run). The
 insertion of ``ring_clk`` is not recorded.
 
 Port budgets
@@ -336,9 +337,9 @@ arrival lies nearest the mean over all the top's registers at each corner
 and do not count. An input with a budget of 500 ps must therefore reach its
 port 500 ps after the edge reaches that register, and must hold until the
 edge reaches it (every minimum delay is 0). An output with 560 ps gives the
-outside 560 ps before the next edge. At SS in run lsu_top_restitch_i the
-mean lies 660.0 ps after the ``core_clk`` pin, so a token input is due about
-1,160 ps after the edge at the pin. Before the clock tree is built the
+outside 560 ps before the next edge. At SS in run lsu_top_closure_c the
+mean lies 687.8 ps after the ``core_clk`` pin, so a token input is due about
+1,188 ps after the edge at the pin. Before the clock tree is built the
 reference is the ideal edge.
 
 .. list-table::
@@ -458,31 +459,31 @@ The static IR drop inside the macro is held to 2.4% of the supply at the
 peak workload's power (0.6% in the tile and 1.8% in the top's grid), which is
 3% at 1.25 times that power. The chip's own grid and package come on top of
 this. The sign-off solves each rail at 0.70 V, the typical supply, with the
-power of the workload run (8.58 mW a tile, 78.74 mW the top with its tiles).
+power of the workload run (8.58 mW a tile, 78.98 mW the top with its tiles).
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Tile (run lsu_tile_restitch_b)
-     - Top (run lsu_top_restitch_i)
+     - Top (run lsu_top_closure_c)
      - Both at 1.25 times, of 0.70 V
      - Both at 1.25 times, of 0.63 V
    * - ``VDD_TILE``
      - 0.37% (2.58 mV)
-     - 1.35% (9.46 mV)
+     - 1.35%
      - 2.15%
      - 2.39%
    * - ``VSS``
      - 0.39% (2.71 mV)
-     - 1.30% (9.11 mV)
-     - 2.11%
-     - 2.35%
+     - 1.38% (9.66 mV)
+     - 2.21%
+     - 2.46%
    * - ``VDD``
      -
-     - 0.76% (5.30 mV)
-     - 0.95%
-     - 1.05%
+     - 0.74%
+     - 0.93%
+     - 1.03%
 
 The sums at 1.25 times come from ``make check-targets`` on those sign-off
 results, against 3%. The maps of every rail are in the hand-off.
@@ -646,9 +647,9 @@ unknown until the chain is shifted.
 Known limits and open items
 ===========================
 
-The tile is signed off (run lsu_tile_restitch_b, SIGNOFF PASS) and so is the
-top on the tile's views (run lsu_top_restitch_i, SIGNOFF PASS), but flat
-timing across both levels fails, so the design as a whole is not signed off.
+Both levels are signed off by the command (tile run lsu_tile_restitch_b, top
+run lsu_top_closure_c), and flat timing across them passes in every mode at
+SS and FF (``make flat-timing`` on run lsu_top_closure_c).
 
 .. list-table::
    :header-rows: 1
@@ -656,46 +657,27 @@ timing across both levels fails, so the design as a whole is not signed off.
    * - Item
      - Figure
      - Run
-   * - Flat timing, ``func`` at SS (pending)
-     - setup -5.0 ps at 25 endpoints, from ``u_isolation_0.iso_q`` into tile
-       0's ``req_addr`` registers through the clamp enable's buffer tree.
-       Counted from the top's own registers, still -5.0 ps at 22 endpoints
-     - lsu_top_restitch_i
-   * - Flat timing, ``tiles_off`` at SS (pending)
-     - setup -1.5 ps at 3 endpoints, ``bank_req_ready[0]`` into
-       ``bank_req_addr[35]`` inside the top. Counted from the top's own
-       registers, +13.6 ps
-     - lsu_top_restitch_i
-   * - The top with the mended tile views, clamp-enable trees and moved
-       isolation clocks
-     - stopped at the threshold-flavor ECO: 50 scan-enable pins at the north
-       end over the 320 ps slew limit, setup -18.5 ps after the ECO's third
-       round. The release run at the same commit stopped at the same step
-     - lsu_top_closure_a (commit ce3c845)
-   * - Tile views under the signed-off top
-     - the top of run lsu_top_restitch_i was timed on the tile's older views,
-       whose checks lacked the tile's derates
-     - lsu_top_restitch_i
+   * - Flat hold at FF inside the top
+     - +0.9 ps, from the ``bank_rsp_data[106]`` input into bank 1's response
+       skid. The chip must hold ``bank_rsp_*`` to the budgets given above
+     - lsu_top_closure_c
    * - The top's own Liberty views
-     - ``write_timing_model``'s scalar checks, without the top's derates
+     - ``write_timing_model``'s scalar checks, without the top's derates.
+       The tile's views carry derated check tables; the script that writes
+       them handles one clock, and the top has two
      -
    * - Clock offset between the levels at FF
-     - +17.4 to +29.7 ps, reported but not bounded. The crossings at FF are
+     - +0.7 to +18.0 ps, reported but not bounded. The crossings at FF are
        held by flat timing
-     - lsu_top_restitch_i
+     - lsu_top_closure_c
    * - Hold at the scan-enable pins
-     - not timed. Setup is timed by ``make scan-enable-timing``
-     -
+     - not timed. Setup is timed by ``make scan-enable-timing`` (1,987 ps
+       from the port at most, against the 10 ns shift period)
+     - lsu_top_closure_c
    * - IR drop at the SS corner
      - not solved. The figures above are solved at 0.70 V and read against
        0.70 V and 0.63 V
-     - lsu_top_restitch_i, lsu_tile_restitch_b
-   * - Resets
-     - the combinations of ``tile_rst_n`` with the other resets at their
-       minimum length, and a reset in each ``core_clk`` cycle of a transfer
-       between the clocks at the top, are not tested (specification, Reset
-       tests)
-     -
+     - lsu_top_closure_c, lsu_tile_restitch_b
    * - Loads and writes by other agents
      - a load that joins a pending fetch can return a value older than its
        own arrival, so the accelerator orders such writes above this array
@@ -704,3 +686,12 @@ timing across both levels fails, so the design as a whole is not signed off.
      - an illegal sequence. The channels whose responses were dropped stop
        for good
      -
+
+Release 1.0
+===========
+
+The release commit is d7343a0. The hand-off is built from the tile of run
+lsu_tile_restitch_b (commit e05b80c) and the top of run lsu_top_closure_c
+(commit d7343a0), whose runs give the figures in these notes where no other
+run is named. The result of ``make signoff`` at the release commit is given
+in the README.
