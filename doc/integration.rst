@@ -145,7 +145,7 @@ does not run again.
 
 The checks were run at commit 386c0b7, and the comparison with the commands
 of commit 11fa53b, on the views and final databases of the tile's run
-lsu_tile_restitch_b and the top's run lsu_top_restitch_i. The maps were drawn
+lsu_tile_restitch_b and the top's run lsu_top_closure_c. The maps were drawn
 from those runs' sign-off results. The sign-off itself was not run again, and
 ``make handoff-extras`` was run on views already written, not through ``make
 signoff``.

@@ -9,10 +9,10 @@ small into a folder of choice. The small maps here come from::
 
     make ir-maps IR_MAPS_SMALL=runs \
       IR_TOP_SIGNOFF=<finished build>/signoff/lsu_top IR_TILE_SIGNOFF=<finished build>/signoff/lsu_tile \
-      IR_TOP_RUN="lsu_top_restitch_i (97a88e2)" IR_TILE_RUN="lsu_tile_restitch_b (e05b80c)"
+      IR_TOP_RUN="lsu_top_closure_c (d7343a0)" IR_TILE_RUN="lsu_tile_restitch_b (e05b80c)"
 
-The results are those of the top's sign-off of run lsu_top_restitch_i (built
-at commit 97a88e2, recorded in c4ee6f0) and the tile's of run
+The results are those of the top's sign-off of run lsu_top_closure_c (built
+at commit d7343a0, recorded in 672a2bd) and the tile's of run
 lsu_tile_restitch_b (commit e05b80c, recorded in 313b5d8). Both passed. The
 sign-off was not run again for this record.
 
@@ -21,7 +21,7 @@ Basis
 
 The ir check solves each net at 0.70 V, the supply of its typical corner, with
 the power of the workload run (test=workload,seed=1, mode func, TT): 8.58 mW
-for the tile and 78.74 mW for the top, of which 68.6 mW is the eight tiles.
+for the tile and 78.98 mW for the top, of which 68.6 mW is the eight tiles.
 The maps give the drop in mV and in percent of 0.63 V, the specification's
 supply at SS. A drop solved at 0.70 V and read against 0.63 V is the more
 pessimistic figure, because the currents fall with the supply, so the table
@@ -63,18 +63,18 @@ Worst drop per rail and level
      - ``u_tile_6`` (65.862, 447.009)
    * - ``lsu_top``
      - ``VDD``
-     - 5.30 mV
-     - 0.76%
-     - 0.84%
+     - 5.20 mV
+     - 0.74%
+     - 0.83%
      - 1.8%
-     - ``clkbuf_leaf_61_core_clk_regs`` (160.596, 312.390)
+     - ``hold10497`` (160.893, 300.510)
    * - ``lsu_top``
      - ``VSS``
-     - 9.11 mV
-     - 1.30%
-     - 1.45%
+     - 9.66 mV
+     - 1.38%
+     - 1.53%
      - 1.8%
-     - ``hold9981`` (160.623, 240.840)
+     - ``hold11587`` (160.893, 238.140)
 
 Every level stays within its share on either basis.
 
@@ -101,17 +101,17 @@ run again here on the same results, which it only reads). Its figures are of
      - 2.39%
      - 3%
    * - ``VSS``
-     - 2.71 + 9.11 = 11.82 mV
-     - 2.11%
-     - 2.35%
+     - 2.71 + 9.66 = 12.37 mV
+     - 2.21%
+     - 2.46%
      - 3%
    * - ``VDD``
-     - 5.30 mV (top only)
-     - 0.95%
-     - 1.05%
+     - 5.20 mV (top only)
+     - 0.93%
+     - 1.03%
      - 3%
 
-Every rail passes, with at least 0.6 points to spare on the pessimistic basis.
+Every rail passes, with at least 0.5 points to spare on the pessimistic basis.
 
 The maps
 --------
@@ -129,7 +129,7 @@ two straps (``input2736`` buffers ``rsp_data[59]``).
 .. image:: ir_lsu_top_VSS.png
 
 At the top the solver reports one node per tile on ``VDD_TILE``, so that map
-marks eight points (9.30 to 9.46 mV). The drop
+marks eight points (9.46 mV at most). The drop
 inside a tile is the tile's own map, and the two add. ``VDD`` and ``VSS``
 have nodes only in the always-on rows, so the tiles are grey on those maps.
 Both peak at the east edge of the strip near the die's middle, where the bank
