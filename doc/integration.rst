@@ -143,12 +143,12 @@ is left out of the comparison. The Liberty and LEF carry no date. The GDS
 and the SPEF of the hand-off come from the final stage, which the comparison
 does not run again.
 
-The checks were run at commit 386c0b7, and the comparison with the commands
-of commit 11fa53b, on the views and final databases of the tile's run
-lsu_tile_restitch_b and the top's run lsu_top_closure_c. The maps were drawn
-from those runs' sign-off results. The sign-off itself was not run again, and
-``make handoff-extras`` was run on views already written, not through ``make
-signoff``.
+``make handoff-extras`` was run at commit d7343a0 on the views of the tile's
+run lsu_tile_restitch_b and the top's run lsu_top_closure_c, with the maps
+drawn from those runs' sign-off results, outside ``make signoff``. The
+comparison of views written twice ran with the commands of commit 11fa53b on
+the tile's run and the top's previous run lsu_top_restitch_i, and was not
+run again on lsu_top_closure_c.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +158,13 @@ signoff``.
      - ``lsu_top``
    * - Link
      - (linked in the top)
-     - 27,441 instances, 8 of them ``lsu_tile``
+     - 28,006 instances, 8 of them ``lsu_tile``
    * - Liberty
      - 513 pins at each corner
      - 2,844 pins at each corner
    * - SPEF
      - 26,180 nets, none loaded without parasitics, 477 open outputs
-     - 30,727 nets, none loaded without parasitics, 226 open outputs and 10
+     - 31,290 nets, none loaded without parasitics, 228 open outputs and 10
        nets with only a driver
    * - UPF
      - 1 name found
@@ -172,7 +172,7 @@ signoff``.
    * - Power-down simulation
      -
      - ``POWERDOWN PASS``
-   * - Netlist and SS abstract written twice
+   * - Netlist and SS abstract written twice (lsu_top_restitch_i)
      - the same
      - the same
 
