@@ -1,0 +1,61 @@
+Release run at commit d7343a0
+=============================
+
+``make signoff`` ran in a fresh clone at d7343a0 with an empty ``build/`` and
+eight threads, from 17:07 to 21:54 UTC on one machine, beside the
+development runs. It ended with 14 steps passed and 4 failed::
+
+    PASS  tile-final           76 min  build/signoff/steps/tile-final.log
+    PASS  tile-abstract         7 min  build/signoff/steps/tile-abstract.log
+    PASS  top-final           109 min  build/signoff/steps/top-final.log
+    PASS  top-bumps             0 min  build/signoff/steps/top-bumps.log
+    PASS  handoff-tile          0 min  build/signoff/steps/handoff-tile.log
+    PASS  handoff-top           2 min  build/signoff/steps/handoff-top.log
+    PASS  signoff-lsu_tile      6 min  build/signoff/steps/signoff-lsu_tile.log
+    FAIL  signoff-lsu_top      37 min  build/signoff/steps/signoff-lsu_top.log
+    PASS  scan-shift-sim        0 min  build/signoff/steps/scan-shift-sim.log
+    PASS  scan-shift-sim-top   14 min  build/signoff/steps/scan-shift-sim-top.log
+    PASS  reset-x-sim           3 min  build/signoff/steps/reset-x-sim.log
+    PASS  powerdown-sim         6 min  build/signoff/steps/powerdown-sim.log
+    PASS  upf-check             0 min  build/signoff/steps/upf-check.log
+    PASS  handoff-extras        1 min  build/signoff/steps/handoff-extras.log
+    FAIL  flat-timing          10 min  build/signoff/steps/flat-timing.log
+    FAIL  clock-report          2 min  build/signoff/steps/clock-report.log
+    PASS  scan-enable-timing    4 min  build/signoff/steps/scan-enable-timing.log
+    FAIL  check-targets         0 min  build/signoff/steps/check-targets.log
+    signoff: 14 passed, 4 failed, logs in build/signoff/steps
+
+The tile rebuilt to the figures of its record (the sign-off's record check
+passed 16 of 16 items). The top did not rebuild to run lsu_top_closure_c. Its
+netlist, scan stitch, placement (+42.7 ps, 23,678 cells) and tree (+20.0 /
++9.9 ps) were the same, the synthesis netlist and the stitched database
+byte for byte, but the routed ECO took another course::
+
+                       lsu_top_closure_c         release run
+    5_3_top_eco r0     -11.9 / +3.0              -8.3 / -0.4
+                r1      +5.2 / -0.8              +8.0 / +6.7
+                r2      -0.4 / +6.9              +3.1 / +6.4  margins met, kept
+                r3      +6.1 / +7.2  kept
+    6_top_final        27,998 cells              27,778 cells
+
+So the global or detailed route is not repeatable at a fixed thread count
+on this machine, or the load of the other runs changed it. This was not
+traced.
+
+The top's sign-off of the release failed hold at FF by 3.4 ps, from the
+``tile_rst_n`` input into ``u_isolation_0.tile_reset_q``, in every mode. The
+flow's own timing put hold at +6.4 ps. Setup was +19.1 ps at SS, and every
+other check passed. Flat timing failed on the same path (-3.4 ps), and the
+clock report put tiles 0 and 4 at -33.0 and -31.4 ps from the top's mean at
+SS, against 30 ps. check-targets was not run because the top's sign-off
+failed.
+
+The same gap between the flow and sign-off shows in lsu_top_closure_c,
+where the ``bank_rsp_data`` inputs hold by +0.9 ps in sign-off and +7.2 ps
+in the flow. Input holds count from the register nearest the mean arrival.
+Sign-off picks that register at each corner alone, and the flow, with SS
+and FF in one session, may pick another one whose FF arrival differs. That
+is the probable cause, not yet checked. The cure is to set the flow's input
+budgets per corner from the FF session's own reference, or to give the
+input holds a margin of the measured gap, and to make the ECO's hold repair
+keep the setup target.

@@ -18,16 +18,18 @@ is frozen as of commit 2ee1451. Layout pictures and run records are in
 
 ## Status
 
-Both levels end SIGNOFF PASS, and flat timing across them passes in every
-mode at SS and FF. The tile is run lsu_tile_restitch_b (built at e05b80c,
+On the development build both levels end SIGNOFF PASS, and flat timing
+across them passes in every mode at SS and FF. The tile is run lsu_tile_restitch_b (built at e05b80c,
 sign-off recorded in 313b5d8; `runs/lsu_tile_restitch.rst`). The top is run
 lsu_top_closure_c, built at d7343a0 on that tile's views, with its
 sign-off recorded in 672a2bd (`runs/lsu_top_closure.rst`). Its placement builds
 the clamp-enable and scan-enable trees itself, and its routed ECO repairs on
 extracted parasitics in rounds and keeps the best. The power-down, four-state
 reset, scan-shift and UPF checks pass on both hand-off netlists. `make
-signoff` in a fresh clone at d7343a0
-was started as the release run; its step summary is not yet committed (see Release 1.0).
+signoff` in a fresh clone at d7343a0 passed 14 of its 18 steps and failed
+4: the top rebuilt to a different route, whose sign-off missed hold at FF by
+3.4 ps (`runs/release_1_0.rst`). The release is therefore not yet signed
+off.
 
 ## Targets against results
 
@@ -100,11 +102,24 @@ records that its seven steps leave in `build/ci`).
 The release commit is d7343a0. Its figures come from runs lsu_tile_restitch_b
 (built at e05b80c) and lsu_top_closure_c (built at d7343a0), whose top
 sign-off was recorded in 672a2bd. `make signoff` in a fresh clone at d7343a0
-with an empty `build/` was started as the release run; its step summary is not yet committed (see Release 1.0). `signoff run --release` was not run on
-either level. The repository keeps no tags, so none was made.
+with an empty `build/` ended "signoff: 14 passed, 4 failed". The tile
+rebuilt to its recorded figures. The top was the same through its clock
+tree but its routed ECO took another course (27,778 cells against 27,998),
+and its sign-off failed hold at FF by 3.4 ps on the `tile_rst_n` input
+into `u_isolation_0.tile_reset_q`. Flat timing failed on the same path, the
+clock report put tiles 0 and 4 at -33.0 and -31.4 ps from the top's mean
+(30 ps allowed), and check-targets was not run. The step summary and the
+probable cause are in `runs/release_1_0.rst`. `signoff run --release` was
+not run on either level. The repository keeps no tags, so none was made.
 
 ## Open items
 
+- Release: `make signoff` at d7343a0 fails 4 of 18 steps, as above. The
+  route of the top is not repeatable between runs at a fixed thread count
+  here, and input holds at FF read 6 to 10 ps better in the flow than in
+  sign-off (+7.2 against +0.9 ps in lsu_top_closure_c, +6.4 against -3.4 ps
+  in the release). The probable cause is the flow's budget reference with
+  both corners in one session; it was not checked.
 - The top's routed ECO trades setup against hold between rounds, since each
   round routes every net again: run lsu_top_closure_c went -11.9 / +3.0,
   +5.2 / -0.8, -0.4 / +6.9 and +6.1 / +7.2 ps (setup at SS / hold at FF), and
