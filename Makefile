@@ -516,16 +516,19 @@ handoff_repeat:
 	done
 	scripts/handoff/compare_views.sh $(HANDOFF_REPEAT)/$(TOP)/first $(HANDOFF_REPEAT)/$(TOP)/second
 
-# make signoff runs every step below once and in order, whatever failed
-# before it. A step whose needs did not pass is not run and fails. The
-# sign-off steps pass only on a last line of SIGNOFF PASS.
+# make signoff runs every step below once, whatever failed before it. A step
+# whose needs did not pass is not run and fails. The sign-off steps pass only
+# on a last line of SIGNOFF PASS. Up to SIGNOFF_JOBS steps run side by side,
+# each once the steps it needs or must follow have ended; each step's own
+# make runs one job at a time, as when the steps ran in a row.
 SIGNOFF_RUN ?= build/signoff/steps
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifeq ($(origin THREADS),file)
 THREADS := 8
 endif
 endif
-SIGNOFF_MAKE = $(MAKE) THREADS=$(THREADS)
+SIGNOFF_MAKE = $(MAKE) -j1 THREADS=$(THREADS)
+SIGNOFF_JOBS ?= 4
 
 SIGNOFF_STEPS := tile-final tile-abstract top-final top-bumps handoff-tile handoff-top \
   signoff-lsu_tile signoff-lsu_top scan-shift-sim scan-shift-sim-top reset-x-sim powerdown-sim upf-check \
@@ -580,6 +583,20 @@ SIGNOFF_STEP_handoff-extras = $(SIGNOFF_MAKE) handoff-extras SIM_BUILD=$(SIGNOFF
   IR_TILE_RUN="make signoff at $$(git describe --always --dirty)" IR_TOP_RUN="make signoff at $$(git describe --always --dirty)"
 SIGNOFF_NEEDS_handoff-extras := handoff-tile handoff-top powerdown-sim
 
+# Steps that only follow another, whatever its result: the bump plan and the
+# top's build share its folder; the simulations share their build folder;
+# flat timing and the clock report share theirs, and the scan-enable timing
+# waits for both to keep the cores free for the top's sign-off; the
+# hand-off's maps wait for both sign-off runs.
+SIGNOFF_AFTER_top-bumps := top-final
+SIGNOFF_AFTER_scan-shift-sim-top := scan-shift-sim
+SIGNOFF_AFTER_reset-x-sim := scan-shift-sim-top
+SIGNOFF_AFTER_powerdown-sim := reset-x-sim
+SIGNOFF_AFTER_upf-check := powerdown-sim
+SIGNOFF_AFTER_handoff-extras := signoff-lsu_tile signoff-lsu_top upf-check
+SIGNOFF_AFTER_clock-report := flat-timing
+SIGNOFF_AFTER_scan-enable-timing := clock-report
+
 # flat timing, clock arrivals and the targets that the command does not measure
 SIGNOFF_STEP_flat-timing = $(SIGNOFF_MAKE) flat-timing
 SIGNOFF_NEEDS_flat-timing := tile-final top-final
@@ -616,10 +633,21 @@ endef
 
 .PHONY: signoff
 
+# one rule a step, whose result file waits for those of its needs and of the
+# steps it follows
+define signoff_rule
+$(SIGNOFF_RUN)/$(1).result: $(foreach need,$(SIGNOFF_NEEDS_$(1)) $(SIGNOFF_AFTER_$(1)),$(SIGNOFF_RUN)/$(need).result)
+	$$(call signoff_step,$(1))
+endef
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_rule,$(step))))
+
+.PHONY: signoff-steps
+signoff-steps: $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_RUN)/$(step).result)
+
 signoff:
 	@rm -rf $(SIGNOFF_RUN)
 	@mkdir -p $(SIGNOFF_RUN)
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step))$(newline))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) THREADS=$(THREADS) signoff-steps
 	@cat $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_RUN)/$(step).result) > $(SIGNOFF_RUN)/summary.txt
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_RUN)/summary.txt); \
 	failed=$$(grep -c '^FAIL' $(SIGNOFF_RUN)/summary.txt); \

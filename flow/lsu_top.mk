@@ -11,4 +11,5 @@ LEVEL_COMMON := constraints/lsu_top_common.sdc
 
 # tile views for the floorplan and placement
 export TILE_ABSTRACT := build/lsu_tile/abstract
-TILE_VIEWS := $(TILE_ABSTRACT)/lsu_tile.lef $(TILE_ABSTRACT)/lsu_tile_ss.lib $(TILE_ABSTRACT)/lsu_tile_ff.lib
+TILE_VIEWS := $(TILE_ABSTRACT)/lsu_tile.lef $(TILE_ABSTRACT)/lsu_tile_ss.lib $(TILE_ABSTRACT)/lsu_tile_ff.lib \
+  $(TILE_ABSTRACT)/lsu_tile_ss_insertion.txt $(TILE_ABSTRACT)/lsu_tile_ff_insertion.txt

@@ -29,8 +29,13 @@ set_dont_use [get_lib_cells BUFx12_ASAP7_75t_R]
 detailed_placement
 
 # Port budgets follow the trees' mean arrival, so the constraints are read
-# again once clocks are propagated.
+# again once clocks are propagated, on the trees' estimated wires. Read
+# before any parasitics, the budgets counted from a register chosen on
+# wireless arrivals, and input holds read 6 to 10 ps better in the flow than
+# in sign-off (release run at d7343a0: tile_rst_n +6.4 ps in the flow, -3.4 in
+# sign-off). The estimate is made again after, for the ports' loads.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $::env(SDC_FLOW)
 check_constraints $build/reports/4_top_cts_checks.txt
 # The ports' slew limit, as in placement
@@ -39,21 +44,25 @@ estimate_parasitics -placement
 
 # Tile clock pins against the top's registers
 # A tile's registers see its pin's arrival plus its insertion delay, which
-# should equal the mean arrival at the top's core_clk registers.
-# The middle of the view's earliest and latest clock tree paths stands for
-# the mean arrival at the tile's registers.
-proc tile_insertion_ps {liberty} {
-  set channel [open $liberty]
+# should equal the mean arrival at the top's core_clk registers. The
+# insertion is the mean arrival at the tile's registers from its clock pin,
+# measured on the tile's extracted database when its views were written. The
+# middle of the view's earliest and latest clock tree paths, used before, lay
+# 16 ps above that mean at SS (run lsu_top_closure_c), so the routed tiles
+# came out 8 to 21 ps before the top's mean, and 33 ps in the release run.
+proc tile_insertion_ps {corner} {
+  global abstract
+  set file $abstract/lsu_tile_${corner}_insertion.txt
+  if {![file exists $file]} {
+    fail "$file is missing: the tile's views give no measured insertion delay"
+  }
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  foreach kind {min max} {
-    set pattern [format {pin\("core_clk"\).*?%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      fail "$liberty has no ${kind}_clock_tree_path on core_clk"
-    }
-    set path($kind) $value
+  if {![regexp -line {^core_clk ([-0-9.]+)$} $text -> value]} {
+    fail "$file gives no insertion delay for core_clk"
   }
-  return [expr {($path(min) + $path(max)) / 2.0}]
+  return $value
 }
 
 proc report_tile_clocks {file} {
@@ -61,7 +70,7 @@ proc report_tile_clocks {file} {
   set channel [open $file w]
   foreach corner $corners {
     set mean [mean_clock_arrival core_clk $corner]
-    set insertion [tile_insertion_ps $abstract/lsu_tile_$corner.lib]
+    set insertion [tile_insertion_ps $corner]
     puts $channel [format "%s  top registers' mean arrival %.1f ps, tile insertion %.1f ps" $corner $mean $insertion]
     foreach pin [lsort [lmap tile_pin [get_pins u_tile_*/core_clk] {get_full_name $tile_pin}]] {
       set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
@@ -84,7 +93,7 @@ report_tile_clocks $build/reports/4_top_cts_tiles_built.txt
 proc tile_offsets {} {
   global abstract
   set mean [mean_clock_arrival core_clk ss]
-  set insertion [tile_insertion_ps $abstract/lsu_tile_ss.lib]
+  set insertion [tile_insertion_ps ss]
   set offsets {}
   foreach tile_pin [get_pins u_tile_*/core_clk] {
     set arrivals [::clock_arrival::at_vertex [lindex [$tile_pin vertices] 0] rise]

@@ -31,7 +31,6 @@ foreach corner $corners {
   read_liberty -corner $corner $abstract/lsu_tile_$corner.lib
 }
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.3
@@ -86,6 +85,18 @@ set states [dict create]
 set measured $::env(INPUT_DB)
 for {set round 0} {1} {incr round} {
   extracted round$round
+  # The constraints are read on the first extraction, so that the port
+  # budgets count from the register nearest the mean arrival on the routed
+  # trees, as in sign-off; read before it, they counted from wireless
+  # arrivals (release run at d7343a0: tile_rst_n hold +6.4 ps here, -3.4 ps
+  # in sign-off). OpenSTA can't replace a budget's reference, so later
+  # rounds keep it; each round reports how far it lies from the mean.
+  if {$round == 0} {
+    read_constraints $::env(SDC_FLOW)
+    foreach corner $corners {
+      read_spef -corner $corner $build/5_3_top_eco_round0.spef
+    }
+  }
   lassign [slacks] setup hold
   set near [electrical_violations 0.97]
   set over [llength [electrical_violations 1.0]]
@@ -97,6 +108,14 @@ for {set round 0} {1} {incr round} {
   puts $report "hold_ps         [sta::format_time $hold 1]"
   puts $report "near limit      [llength $near] pins within 3% of their slew or load limit $near"
   puts $report "over limit      $over pins"
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    lassign [split $key ,] clock
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    foreach corner $corners {
+      puts $report [format "budget reference %s %s at %s: %+.1f ps from the mean" $clock [get_full_name $pin] $corner \
+        [expr {[sta::time_sta_ui [dict get $rising $clock $corner]] - [mean_clock_arrival $clock $corner]}]]
+    }
+  }
   flush $report
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_$round.txt
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_$round.txt
@@ -120,7 +139,9 @@ for {set round 0} {1} {incr round} {
   set_dont_use [get_lib_cells $kit_dont_use]
   repair_timing -setup -setup_margin $setup_target
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_timing -hold -hold_margin $hold_target
+  # Hold buffers keep the setup target: without it, round 2 of run
+  # lsu_top_closure_c left setup at -0.4 ps.
+  repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

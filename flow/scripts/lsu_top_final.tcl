@@ -19,11 +19,17 @@ write_def $::env(OUTPUT_DEF)
 
 # Timing, extracted, in the functional mode with scan_en free
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
 # The extracted parasitics are written for the hand-off and read back once for
-# each corner, as in the tile's final stage.
+# each corner, as in the tile's final stage. The constraints come after them,
+# so that the port budgets count from the register nearest the mean arrival
+# on the extracted trees, as in sign-off, and the parasitics are read again
+# for the ports' loads.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_top_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_top_final.spef
+}
+read_constraints $::env(SDC_FLOW)
 foreach corner $corners {
   read_spef -corner $corner $build/6_top_final.spef
 }

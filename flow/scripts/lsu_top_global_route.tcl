@@ -6,9 +6,6 @@ foreach corner $corners {
   read_liberty -corner $corner $abstract/lsu_tile_$corner.lib
 }
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
-# The ports' slew limit, as in placement
-set_max_transition 320 [current_design]
 source $platform/setRC.tcl
 
 # Signals route on M2 to M7 and the clocks on M4 to M7. Over the tiles only
@@ -22,6 +19,13 @@ set_global_routing_layer_adjustment M7 0.1
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_top_congestion.rpt -verbose
 
 # Timing on global-route parasitics
+# The constraints are read once the routes are estimated, so that the port
+# budgets count from the register nearest the mean arrival on these wires,
+# and the estimate is made again for the ports' loads.
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FLOW)
+# The ports' slew limit, as in placement
+set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
 set report [open $build/reports/5_1_top_global_route.txt w]
 puts $report "before repair"
