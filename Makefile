@@ -583,19 +583,19 @@ SIGNOFF_STEP_handoff-extras = $(SIGNOFF_MAKE) handoff-extras SIM_BUILD=$(SIGNOFF
   IR_TILE_RUN="make signoff at $$(git describe --always --dirty)" IR_TOP_RUN="make signoff at $$(git describe --always --dirty)"
 SIGNOFF_NEEDS_handoff-extras := handoff-tile handoff-top powerdown-sim
 
-# Steps that only follow another, whatever its result: the bump plan and the
-# top's build share its folder; the simulations share their build folder;
-# flat timing and the clock report share theirs, and the scan-enable timing
-# waits for both to keep the cores free for the top's sign-off; the
-# hand-off's maps wait for both sign-off runs.
-SIGNOFF_AFTER_top-bumps := top-final
-SIGNOFF_AFTER_scan-shift-sim-top := scan-shift-sim
-SIGNOFF_AFTER_reset-x-sim := scan-shift-sim-top
-SIGNOFF_AFTER_powerdown-sim := reset-x-sim
-SIGNOFF_AFTER_upf-check := powerdown-sim
-SIGNOFF_AFTER_handoff-extras := signoff-lsu_tile signoff-lsu_top upf-check
-SIGNOFF_AFTER_clock-report := flat-timing
-SIGNOFF_AFTER_scan-enable-timing := clock-report
+# Order. Every step that runs make on a level's build runs after the one
+# before it in SIGNOFF_CHAIN, whatever its result, since two makes in one
+# build folder race on its stage stamps (the first release run of the side
+# by side order, at 69b41bb, lost handoff-top that way). The two sign-off
+# runs of the signoff command run beside that chain, and the hand-off's maps
+# wait for both.
+SIGNOFF_CHAIN := tile-final tile-abstract handoff-tile scan-shift-sim top-final top-bumps handoff-top \
+  scan-shift-sim-top reset-x-sim powerdown-sim upf-check flat-timing clock-report scan-enable-timing \
+  handoff-extras check-targets
+SIGNOFF_CHAIN_BEFORE := - $(SIGNOFF_CHAIN)
+$(foreach at,$(shell seq 2 $(words $(SIGNOFF_CHAIN))),\
+  $(eval SIGNOFF_AFTER_$(word $(at),$(SIGNOFF_CHAIN)) += $(word $(at),$(SIGNOFF_CHAIN_BEFORE))))
+SIGNOFF_AFTER_handoff-extras += signoff-lsu_tile signoff-lsu_top
 
 # flat timing, clock arrivals and the targets that the command does not measure
 SIGNOFF_STEP_flat-timing = $(SIGNOFF_MAKE) flat-timing

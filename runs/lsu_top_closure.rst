@@ -183,3 +183,62 @@ registers -21.1 to -7.6 ps from the top's mean at SS, and ``make
 scan-enable-timing`` gives 1,987 ps from ``scan_en`` to its farthest SE pin
 against the 10 ns shift period, at 107 ps of slew at most. The top's whole
 sign-off of this run is in ``runs/signoff.csv``.
+
+Run lsu_top_closure_d (commit 69b41bb)
+--------------------------------------
+
+The release run at d7343a0 failed hold at FF by 3.4 ps on ``tile_rst_n``,
+where the flow had read +6.4 ps. The cause was checked on the database and
+parasitics of run lsu_top_closure_c, in OpenROAD sessions of both corners:
+the ``bank_rsp_data`` hold reads +7.2 ps with the constraints read before
+the SPEF (as every top stage did), +1.4 ps with the SPEF read first, and
++0.9 ps in sign-off, which loads FF alone. The budget reference was chosen
+on clock arrivals without wires; choosing it with both corners loaded
+rather than one accounts for the last 0.5 ps (``rsp_tag[0]`` at 370.1 ps
+against ``rsp_tag[16]`` at 369.6 ps, the FF mean). The three SPEFs of the
+run (ECO round 3, threshold ECO, final) gave the same slack.
+
+Changes, from the top's floorplan on (its hash follows the tile's views):
+
+- The tree, global-route, ECO and final stages read the constraints after
+  their estimate or extraction, and estimate or read it again for the
+  ports' loads. The ECO reports the reference's offset from the mean at
+  each round: within 2.0 ps in this run.
+- The tile's views carry the mean arrival at its registers per corner
+  (289.0 ps at SS, 160.4 at FF), and the tree balances each tile on it in
+  place of the middle of the view's clock tree paths (293.0 ps).
+- The ECO's hold repair keeps the setup target.
+
+Figures, six threads, beside the release run::
+
+    4_top_cts              wns +31.8   hold +10.2
+    5_1_top_global_route   before repair -45.2 / +5.9, round 1 +24.5 / +5.0
+    5_3_top_eco round 0    -15.6 / +0.3   82 pins over a limit
+                round 1     +2.8 / +5.2
+                round 2     +8.1 / +4.9   margins met, round 2 kept
+    5_4_top_eco_vt         no swap
+    6_top_final            +8.1 / +5.3    28,278 cells, 12 SLVT
+
+The threshold ECO still reads the constraints before its extraction (the
+script serves the tile too, whose build was left as signed off), so its own
+figures (+1.5 / +6.7 ps) count from the old reference.
+
+``make flat-timing`` on this run and tile run lsu_tile_restitch_b passes
+every mode and corner; the top's flat figures now equal or exceed its own::
+
+    Mode       Corner Check   Flat tile  Tile alone  Flat top  Top alone  Crossing
+    func       SS     setup        20.7        20.7       8.1        8.1      32.9
+    func       FF     hold         13.9        13.8       6.7        5.3       9.9
+    tiles_off  SS     setup        26.1        20.7       8.1          -     160.6
+    shift      FF     hold         13.9        13.8       6.7          -       9.9
+
+The clock report puts the tiles' registers -22.3 to +20.1 ps from the top's
+mean at SS (FF: -5.3 to +39.4 ps, reported only). Tile 0 took a balance
+buffer at its pin, which it had not before, and is now the latest.
+
+The top's whole sign-off of this run (``signoff run signoff/lsu_top.toml
+--record``, five cores, 60 minutes) ended SIGNOFF PASS: setup +8.1 ps at SS,
+hold +5.6 ps at FF, port skew 23.0 ps at SS (limit 62.5), clock slew 32.2 ps
+at TT (limit 60), worst static drop 1.38% (VSS), 1.35% (VDD_TILE) and
+0.74% (VDD). The flow's final figures (+8.1 / +5.3 ps) now lie within
+0.3 ps of sign-off's.

@@ -72,3 +72,6 @@ lsu_top_closure_b,lsu_top,6_top_final,3.4,0.0,5.8,,,,6323730,27933 cells; flat t
 lsu_top_closure_c,lsu_top,4_top_cts,20.0,0.0,9.9,,,,d7343a0,isolation registers on their own leaves
 lsu_top_closure_c,lsu_top,5_3_top_eco,6.1,0.0,7.2,,0,,d7343a0,margins met in round 3 (rounds: -11.9/+3.0; +5.2/-0.8; -0.4/+6.9; +6.1/+7.2)
 lsu_top_closure_c,lsu_top,6_top_final,6.1,0.0,7.2,,,,d7343a0,27998 cells; flat timing passes every mode and corner (hold at FF +0.9 ps inside the top)
+lsu_top_closure_d,lsu_top,4_top_cts,31.8,0.0,10.2,,,,69b41bb,constraints read on the estimated tree; tiles balanced on their measured insertion (289.0 ps at SS)
+lsu_top_closure_d,lsu_top,5_3_top_eco,8.1,0.0,4.9,,0,,69b41bb,margins met in round 2 (rounds: -15.6/+0.3 with 82 pins over a limit; +2.8/+5.2; +8.1/+4.9)
+lsu_top_closure_d,lsu_top,6_top_final,8.1,0.0,5.3,,,,69b41bb,28278 cells; top sign-off PASS (+8.1 / +5.6 ps); flat timing passes every mode and corner; tiles -22.3 to +20.1 ps from the top's mean at SS
