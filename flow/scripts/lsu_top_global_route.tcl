@@ -8,6 +8,18 @@ foreach corner $corners {
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 
+# The constraints are read on the placement's estimate of the built trees, as
+# in the tree stage, so that the port budgets count from the register nearest
+# the mean arrival and the global router finds the clock nets, which keep to
+# M4 to M7. Read after the global route (commit 69b41bb), they left the
+# router no clock net ("Found 0 clock nets"): the trunk to tiles 4 to 7 took
+# M2 and M3 in one run and M4 to M7 in another, and tiles 6 and 7 came out
+# -38.9 and -35.6 ps from the top's mean at SS, against 30.
+estimate_parasitics -placement
+read_constraints $::env(SDC_FLOW)
+# The ports' slew limit, as in placement
+set_max_transition 320 [current_design]
+
 # Signals route on M2 to M7 and the clocks on M4 to M7. Over the tiles only
 # M7 is free, and it carries the buses between each tile's strip and the
 # bank logic at the middle.
@@ -19,13 +31,6 @@ set_global_routing_layer_adjustment M7 0.1
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_top_congestion.rpt -verbose
 
 # Timing on global-route parasitics
-# The constraints are read once the routes are estimated, so that the port
-# budgets count from the register nearest the mean arrival on these wires,
-# and the estimate is made again for the ports' loads.
-estimate_parasitics -global_routing
-read_constraints $::env(SDC_FLOW)
-# The ports' slew limit, as in placement
-set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
 set report [open $build/reports/5_1_top_global_route.txt w]
 puts $report "before repair"
