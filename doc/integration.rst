@@ -670,6 +670,11 @@ SS and FF (``make flat-timing`` on run lsu_top_closure_c).
      - +0.7 to +18.0 ps, reported but not bounded. The crossings at FF are
        held by flat timing
      - lsu_top_closure_c
+   * - Clock offset between the levels at SS
+     - within 30 ps on the hand-off's build (-21.1 to -7.6 ps), but not held
+       by the flow from one route to the next: -38.9 ps on the build of the
+       last release run. The tiles are balanced at the tree stage only
+     - lsu_top_closure_c; release run at 69b41bb
    * - Hold at the scan-enable pins
      - not timed. Setup is timed by ``make scan-enable-timing`` (1,987 ps
        from the port at most, against the 10 ns shift period)
@@ -690,8 +695,16 @@ SS and FF (``make flat-timing`` on run lsu_top_closure_c).
 Release 1.0
 ===========
 
-The release commit is d7343a0. The hand-off is built from the tile of run
-lsu_tile_restitch_b (commit e05b80c) and the top of run lsu_top_closure_c
-(commit d7343a0), whose runs give the figures in these notes where no other
-run is named. The result of ``make signoff`` at the release commit is given
-in the README.
+No commit is released yet. These notes describe the hand-off of the tile
+of run lsu_tile_restitch_b (commit e05b80c) and the top of run
+lsu_top_closure_c (commit d7343a0), whose runs give the figures where no
+other run is named. Later builds change the top's layout but not its
+ports, budgets, supplies or sequences.
+
+The last release run, ``make signoff`` in a fresh clone at commit 69b41bb,
+rebuilt both levels and their hand-off. Both sign-off runs passed there,
+and so did flat timing, the simulations on the hand-off netlists, the
+scan-enable timing and the targets; the clock report failed, with tiles 6
+and 7 at -38.9 and -35.6 ps from the top's mean at SS against 30 ps. Its
+steps and causes are in the release record in ``runs/``, and the README
+gives the state of the fixes.

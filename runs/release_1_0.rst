@@ -1,5 +1,8 @@
+Release runs
+============
+
 Release run at commit d7343a0
-=============================
+-----------------------------
 
 ``make signoff`` ran in a fresh clone at d7343a0 with an empty ``build/`` and
 eight threads, from 17:07 to 21:54 UTC on one machine, beside the
@@ -59,3 +62,80 @@ is the probable cause, not yet checked. The cure is to set the flow's input
 budgets per corner from the FF session's own reference, or to give the
 input holds a margin of the measured gap, and to make the ECO's hold repair
 keep the setup target.
+
+Release run at commit 69b41bb
+-----------------------------
+
+``make signoff`` ran in a fresh clone at 69b41bb with an empty ``build/``
+and eight threads, from 22:35 to 02:35 UTC, beside the development runs,
+with its steps side by side for the first time. It ended with 10 steps
+passed and 8 failed::
+
+    PASS  tile-final           70 min
+    PASS  tile-abstract        10 min
+    PASS  top-final           105 min
+    PASS  top-bumps             0 min
+    PASS  handoff-tile          0 min
+    FAIL  handoff-top           0 min   make race on a stage stamp
+    PASS  signoff-lsu_tile     10 min
+    PASS  signoff-lsu_top      44 min
+    PASS  scan-shift-sim        0 min
+    FAIL  scan-shift-sim-top    0 min   not run: handoff-top failed
+    FAIL  reset-x-sim           0 min   not run: handoff-top failed
+    FAIL  powerdown-sim         0 min   not run: handoff-top failed
+    FAIL  upf-check             0 min   not run: handoff-top failed
+    FAIL  handoff-extras        0 min   not run: handoff-top failed
+    PASS  flat-timing          16 min
+    FAIL  clock-report          3 min   tiles 6 and 7 at -38.9 and -35.6 ps
+    FAIL  scan-enable-timing    0 min   not run: handoff-top failed
+    PASS  check-targets         0 min
+    signoff: 10 passed, 8 failed, logs in build/signoff/steps
+
+Both sign-off runs passed. The tile rebuilt to its record (16 of 16
+figures). The top's sign-off ended SIGNOFF PASS with its record check
+passing 21 of 21 against run lsu_top_closure_d: setup +25.4 ps at SS, hold
++5.2 ps at FF, port skew 22.9 ps at SS, clock slew 32.6 ps at TT, static
+drop 1.38% (VSS), 1.35% (VDD_TILE), 0.73% (VDD). Flat timing passed every
+mode and corner, with the top's hold at FF +5.2 ps both flat and in the
+flow's own final timing: the budget reference now agrees between them.
+
+Two faults of the commit made the failures:
+
+- handoff-top ran make in ``build/lsu_top`` while flat-timing and the
+  clock report did too, and lost a stage stamp that another make had
+  removed (``rm: cannot remove 'build/lsu_top/1_synth.hash.new'``). Steps
+  that run make now run one after another (commit 86ab22e).
+- The global-route stage read the constraints after the route, so the
+  router found no clock net and routed the trees as signals. The trunk
+  to tiles 4 to 7 took M4 to M7 here and M2 and M3 in run
+  lsu_top_closure_d, and tiles 6 and 7 came out 25 and 24 ps earlier than
+  there. The constraints are read before the route again (commit
+  49f995f).
+
+The steps that handoff-top blocked were run afterwards in the same clone
+on the same build, each by its own rule of the Makefile at 69b41bb, one
+after another, into ``build/signoff/rerun``; this is not a ``make signoff``
+run::
+
+    PASS  handoff-top           3 min
+    PASS  scan-shift-sim-top   16 min
+    PASS  reset-x-sim           4 min
+    PASS  powerdown-sim         6 min   1,047 tokens accepted after the rail returned
+    PASS  upf-check             0 min
+    PASS  scan-enable-timing    4 min   50,549 SE pins, worst 1,989.7 ps, slew 103.5 ps
+    PASS  handoff-extras        1 min
+    PASS  check-targets         0 min
+
+With these, every step but the clock report passed on the build of that
+commit. check-targets put the array at 239,502 cells (+6.9% on the
+estimate), the top's SLVT at 11 cells, and the drop at 1.25 times peak
+power, both levels together, at 2.15% (VDD_TILE), 2.21% (VSS) and 0.92%
+(VDD) against 3%.
+
+``signoff run signoff/lsu_tile.toml --release`` on the development tile
+(run lsu_tile_restitch_b, the tile of record, which the release run
+rebuilt to the same figures) ended SIGNOFF PASS (28 passed).
+TOP_RELEASE
+
+Not done: a release run of a commit with both fixes. No tag was made; the
+repository keeps none.
