@@ -381,3 +381,34 @@ both levels, and each is shown by the failing case given.
        placement, and the views give every data input the 320 ps limit that
        ends their tables.
      - ``reports/3_top_place_port_buffers.txt``, top sign-off slew check
+   * - 34
+     - Every top stage read its constraints before any parasitics, so the
+       port budgets counted from a register chosen on wireless clock
+       arrivals, and input holds at FF read 6 to 10 ps better in the flow
+       than in sign-off (release run at d7343a0: -3.4 ps in sign-off on
+       ``tile_rst_n``).
+     - high
+     - The top's stages read the constraints after their estimate or
+       extraction; the ECO reports the reference's offset from the mean each
+       round. The tile's stages are unchanged (listed in the README).
+     - top sign-off and ``make flat-timing`` of run lsu_top_closure_d and of
+       the release run at 69b41bb (flow and flat hold inside the top within
+       1.4 ps)
+   * - 35
+     - The top's global route, once it read the constraints after routing,
+       found no clock net and routed the trees as signals; two routes of one
+       commit put tiles 6 and 7 25 ps apart, and one of them 38.9 ps before
+       the top's mean at SS.
+     - high
+     - The stage reads the constraints before the route again, on the
+       placement's estimate.
+     - ``GRT-0019`` in the global-route log (355 clock nets); ``make
+       clock-report``. Not yet shown by a release run
+   * - 36
+     - ``make signoff`` with its steps side by side ran two makes in the top's
+       build folder at once, and one lost a stage stamp.
+     - medium
+     - Steps that run make follow one another; only the two runs of the
+       signoff command run beside them.
+     - ``make signoff`` with every step replaced by a sleep (order kept);
+       not yet shown by a release run
