@@ -242,3 +242,17 @@ hold +5.6 ps at FF, port skew 23.0 ps at SS (limit 62.5), clock slew 32.2 ps
 at TT (limit 60), worst static drop 1.38% (VSS), 1.35% (VDD_TILE) and
 0.74% (VDD). The flow's final figures (+8.1 / +5.3 ps) now lie within
 0.3 ps of sign-off's.
+
+Run lsu_top_closure_e (commit 49f995f), not finished
+----------------------------------------------------
+
+The same flow from the global route, with the constraints read before the
+route again (eight threads). The router found 355 clock nets (0 in run
+lsu_top_closure_d)::
+
+    5_1_top_global_route   round 1 +20.6 / +9.7
+    5_3_top_eco round 0    -33.2 / -0.0   45 pins over a limit
+                round 1    +11.6 / +4.8   21 pins within 3% of a limit
+
+The run was still in the ECO's second round when this record was written,
+so its clock report, flat timing and sign-off were not run.

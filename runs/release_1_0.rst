@@ -135,7 +135,8 @@ power, both levels together, at 2.15% (VDD_TILE), 2.21% (VSS) and 0.92%
 ``signoff run signoff/lsu_tile.toml --release`` on the development tile
 (run lsu_tile_restitch_b, the tile of record, which the release run
 rebuilt to the same figures) ended SIGNOFF PASS (28 passed).
-TOP_RELEASE
+``signoff run signoff/lsu_top.toml --release`` on the top of the release
+build at 69b41bb ended SIGNOFF PASS (30 passed, record 21 of 21).
 
 Not done: a release run of a commit with both fixes. No tag was made; the
 repository keeps none.

@@ -117,15 +117,17 @@ run afterwards on the same build, all eight passed. The clock report
 failed: tiles 6 and 7 sat 38.9 and 35.6 ps before the top's mean at SS,
 against 30 ps, because that commit's global route found no clock net. Both
 causes are fixed (86ab22e, 49f995f) and wait for the next release run.
-`signoff run --release` passed on the tile; the top's result is in
-`runs/release_1_0.rst`. The repository keeps no tags, so none was made.
+`signoff run --release` ended SIGNOFF PASS on the tile of record and on
+the top of the release build at 69b41bb. The repository keeps no tags, so none was made.
 
 ## Open items
 
 - Release: no commit has passed `make signoff` end to end. The fixes for
   the two causes at 69b41bb (make race, clock nets unknown to the global
   route) have had no release run. The top built with the second fix (run
-  lsu_top_closure_e) was not finished when this was written.
+  lsu_top_closure_e, `runs/lsu_top_closure.rst`) had not finished its ECO
+  when this was written, so neither its clock report nor its sign-off was
+  run.
 - The top's route does not repeat between runs at 6 and 8 threads, and the
   tiles' clock arrivals moved by up to 25 ps between two such routes of
   commit 69b41bb (tile 6: -11.5 ps in run lsu_top_closure_d, -38.9 ps in the
