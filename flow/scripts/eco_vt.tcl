@@ -43,10 +43,19 @@ if {[info exists ::env(ECO_SWAPS)]} {
   exit 0
 }
 
+# The constraints come after the parasitics, so that the port budgets count
+# from the register nearest the mean arrival on the extracted trees, as in
+# sign-off; the parasitics are read again for the ports' loads. Read before
+# them, the top's budgets counted from wireless arrivals, and this stage put
+# setup at -6.7 ps on the database that the routed ECO had judged at
+# +12.1 ps (release run at 84b4109).
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_vt.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_vt.spef
+}
+read_constraints $::env(SDC_FLOW)
 foreach corner $corners {
   read_spef -corner $corner $build/eco_vt.spef
 }
