@@ -597,6 +597,11 @@ $(foreach at,$(shell seq 2 $(words $(SIGNOFF_CHAIN))),\
   $(eval SIGNOFF_AFTER_$(word $(at),$(SIGNOFF_CHAIN)) += $(word $(at),$(SIGNOFF_CHAIN_BEFORE))))
 SIGNOFF_AFTER_handoff-extras += signoff-lsu_tile signoff-lsu_top
 
+# The top's run judges its levels from the tile's run, so it follows it.
+# Started together on a tile build that was already up to date, the top's
+# run found the tile's folder emptied and failed its levels check.
+SIGNOFF_AFTER_signoff-lsu_top += signoff-lsu_tile
+
 # flat timing, clock arrivals and the targets that the command does not measure
 SIGNOFF_STEP_flat-timing = $(SIGNOFF_MAKE) flat-timing
 SIGNOFF_NEEDS_flat-timing := tile-final top-final
