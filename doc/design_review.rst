@@ -412,3 +412,22 @@ both levels, and each is shown by the failing case given.
        signoff command run beside them.
      - ``make signoff`` with every step replaced by a sleep (order kept);
        not yet shown by a release run
+   * - 37
+     - The threshold-flavor ECO, shared by both levels, still read its
+       constraints before any parasitics. In the release run at 84b4109 it
+       put the top's setup at -6.7 ps on the database that the routed ECO
+       had judged at +12.1 ps, and stopped the flow.
+     - high
+     - The stage reads the constraints after the extraction and the
+       parasitics again after them (commit 0dbccc7).
+     - the same database read +14.2 / +5.6 ps, and the tile's +20.7 /
+       +13.8 ps with its one swap unchanged; release run at 0dbccc7
+   * - 38
+     - ``make signoff`` on a build whose tile was already up to date started
+       both sign-off runs together. The top's run judged its levels while
+       the tile's folder was still empty, failed them, and counted no tile
+       power (10.4 mW against 79.0 in its record).
+     - medium
+     - The top's run follows the tile's.
+     - ``make signoff`` at 0dbccc7 on the build of the release run at
+       84b4109, and the top's run again afterwards on that build

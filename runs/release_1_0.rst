@@ -140,3 +140,105 @@ build at 69b41bb ended SIGNOFF PASS (30 passed, record 21 of 21).
 
 Not done: a release run of a commit with both fixes. No tag was made; the
 repository keeps none.
+
+Release run at commit 84b4109
+-----------------------------
+
+``make signoff`` ran in a fresh clone at 84b4109 with an empty ``build/``
+and eight threads, from 03:55 UTC on a newly installed machine, beside one
+development run of the top at six threads (run lsu_top_closure_f). It ended "signoff: 6 passed, 12
+failed" after 3 h 10 min::
+
+    PASS  tile-final           62 min
+    PASS  tile-abstract         5 min
+    PASS  handoff-tile          0 min
+    PASS  signoff-lsu_tile      5 min
+    PASS  scan-shift-sim        0 min
+    PASS  top-bumps             0 min
+    FAIL  top-final           116 min   threshold ECO: negative slack after the swaps
+    FAIL  signoff-lsu_top, handoff-top and the ten steps after them: not run
+
+The tile rebuilt to its record again (measured insertion 289.0 ps at SS, as
+before). The top's tree was the same as in the development build of the
+same commit, to the tenth of a ps at every tile pin, and the two routes
+then parted. The routed ECO met its margins in round 3::
+
+                       release run               lsu_top_closure_f (6 threads)
+    4_top_cts          +31.8 / +10.2             +31.8 / +10.2
+    5_3_top_eco r0      -1.4 / -2.0, 49 over      +1.0 / +2.9, 84 over
+                r1     +13.8 / +5.2              +15.1 / -5.5
+                r2     +16.5 / +5.6, 1 over      +20.3 / +4.8
+                r3     +12.1 / +5.6, kept        stopped to free cores
+
+The threshold-flavor ECO after it then stopped the flow::
+
+    before
+    wns_ps          -6.7
+    hold_ps         5.6
+    FLOW FAIL: negative slack after the swaps
+
+That stage still read its constraints before any parasitics, so its port
+budgets counted from a register chosen on wireless clock arrivals, which
+the top's other stages stopped doing at 69b41bb. With the constraints read
+after the extraction (commit 0dbccc7), the same database reads +14.2 / +5.6
+ps, and the tile's threshold ECO gives the same single swap and the same
++20.7 / +13.8 ps as before.
+
+The threshold ECO of both levels was then run again on that build by its
+own make rule, and ``make signoff`` at 0dbccc7 in the same clone, at three
+threads beside the next release run, ran the stages whose inputs had
+changed. The tile's database came out the same, so its views and the
+top's stages up to the routed ECO were kept. This is not a release run. It
+ended "signoff: 15 passed, 3 failed"::
+
+    PASS  tile-final            0 min
+    PASS  tile-abstract         0 min
+    PASS  handoff-tile          0 min
+    PASS  scan-shift-sim        0 min
+    PASS  top-final             1 min   +14.2 / +5.6 ps, 28,880 cells
+    PASS  top-bumps             0 min
+    PASS  handoff-top           2 min
+    PASS  signoff-lsu_tile     14 min   record 16 of 16
+    FAIL  signoff-lsu_top      75 min   levels: no run of the tile had judged its GDS
+    PASS  scan-shift-sim-top   13 min
+    PASS  reset-x-sim           2 min
+    PASS  powerdown-sim         5 min   1,047 tokens accepted after the rail returned
+    PASS  upf-check             0 min
+    PASS  flat-timing           8 min
+    PASS  clock-report          2 min   tiles -20.3 to +25.0 ps from the top's mean at SS
+    PASS  scan-enable-timing    3 min   50,549 SE pins, worst 1,994.1 ps, slew 105.6 ps
+    FAIL  handoff-extras        0 min   no drop on VDD_TILE in the top's IR result
+    FAIL  check-targets         0 min   not run: signoff-lsu_top failed
+
+Both sign-off runs had started together, since the tile's build was up to
+date, and the top's run judged its levels while the tile's folder was
+still empty. It then counted no tile power (10.4 mW against 79.0 in its
+record), which failed the record and left the top's IR result with no
+drop on ``VDD_TILE`` for the maps. Every other check of the top passed,
+setup +12.7 ps and hold +5.6 ps among them. The top's run now follows
+the tile's (commit c6ba47f).
+
+The top's run was started again on that build once the tile's had ended,
+and had not ended when this was written.
+
+Flat timing passed every mode and corner::
+
+    Mode       Corner  Setup WNS   Hold WNS   Result
+    func       SS           12.7       23.2   pass
+    func       FF          208.7        5.6   pass
+    tiles_off  SS           12.7       23.2   pass
+    tiles_off  FF          208.7        5.6   pass
+    shift      SS          887.5       23.2   pass
+    shift      FF         1078.8        5.6   pass
+
+The worst setup path is ``bank_req_ready[2]`` into ``bank_req_tag[29]``
+inside the top, and the worst hold at FF the scan path from
+``bank_req_addr[138]`` into ``bank_req_addr[52]``, also inside the top
+(+5.6 ps, as in the flow's final timing). Paths inside a tile keep +20.7
+/ +13.9 ps and paths between the levels +35.7 / +10.2 ps.
+
+The clock report put the tiles' registers -20.3 to +25.0 ps from the top's
+mean at SS (tile 4 earliest, tile 0 latest), inside the 30 ps of the
+specification's clock plan. In flat timing each tile's registers sit
+276.6 to 276.9 ps after its clock pin at SS, 12 ps less than the 289.0 ps
+measured on the tile alone, on which the top's tree balances them.

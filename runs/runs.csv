@@ -75,3 +75,8 @@ lsu_top_closure_c,lsu_top,6_top_final,6.1,0.0,7.2,,,,d7343a0,27998 cells; flat t
 lsu_top_closure_d,lsu_top,4_top_cts,31.8,0.0,10.2,,,,69b41bb,constraints read on the estimated tree; tiles balanced on their measured insertion (289.0 ps at SS)
 lsu_top_closure_d,lsu_top,5_3_top_eco,8.1,0.0,4.9,,0,,69b41bb,margins met in round 2 (rounds: -15.6/+0.3 with 82 pins over a limit; +2.8/+5.2; +8.1/+4.9)
 lsu_top_closure_d,lsu_top,6_top_final,8.1,0.0,5.3,,,,69b41bb,28278 cells; top sign-off PASS (+8.1 / +5.6 ps); flat timing passes every mode and corner; tiles -22.3 to +20.1 ps from the top's mean at SS
+lsu_top_closure_f,lsu_top,5_3_top_eco,20.3,0.0,4.8,,0,,84b4109,development build on the release run's tile at 6 threads; tree as in the release run; rounds -1.0/+2.9 with 84 pins over a limit; +15.1/-5.5; +20.3/+4.8 with 6 pins near a limit; stopped in round 3 to free cores
+release_84b4109,lsu_top,4_top_cts,31.8,0.0,10.2,,,,84b4109,release run at 8 threads; tiles +1.1 to +19.8 ps from the top's mean at SS on the placement's estimate
+release_84b4109,lsu_top,5_2_top_detailed_route,22.3,0.0,10.0,,0,,84b4109,after the stage's two repair rounds on the new routes (-49.2 / +5.9 before them)
+release_84b4109,lsu_top,5_3_top_eco,12.1,0.0,5.6,,0,,84b4109,margins met in round 3 (rounds: -1.4/-2.0 with 49 pins over a limit; +13.8/+5.2; +16.5/+5.6 with 1 pin over; +12.1/+5.6)
+release_84b4109,lsu_top,5_4_top_eco_vt,-6.7,,5.6,,,,84b4109,stage failed: constraints read before the parasitics; with them after (0dbccc7) the same database reads +14.2 / +5.6

@@ -33,8 +33,10 @@ between two makes in the top's build folder stopped the top's hand-off
 views and the six steps after them, and the clock report put two tiles
 38.9 and 35.6 ps early against 30 ps, because the global route of that
 commit no longer knew the clock nets (`runs/release_1_0.rst`). Both causes
-are fixed in later commits, which have not had a release run. The release
-is therefore not yet signed off.
+are fixed in later commits. The release run at 84b4109 stopped in the
+top's threshold-flavor ECO, which still read its constraints before the
+parasitics; that is fixed in 0dbccc7. The release is therefore not yet
+signed off.
 
 ## Targets against results
 
