@@ -430,4 +430,5 @@ both levels, and each is shown by the failing case given.
      - medium
      - The top's run follows the tile's.
      - ``make signoff`` at 0dbccc7 on the build of the release run at
-       84b4109, and the top's run again afterwards on that build
+       84b4109 (the fault); the release run at 0dbccc7, whose top run
+       followed the tile's

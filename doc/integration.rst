@@ -8,11 +8,13 @@ always-on strip at its east side. The tiles run on the switched rail
 ``VDD_TILE``, everything else on the always-on ``VDD``, and both share
 ``VSS``. Ports, registers and their timing are given in the interface
 specification, and the design and its budgets in the specification. These
-notes collect what the chip must provide and what it receives. The top of
-run lsu_top_closure_c (commit d7343a0) and the tile of run
-lsu_tile_restitch_b (commit e05b80c) are the layouts that the hand-off is
-built from. Figures below that name run lsu_top_restitch_i come from the
-top's previous layout, on the same floorplan, and were not measured again.
+notes collect what the chip must provide and what it receives. The
+hand-off is built by the release run of Release 1.0, ``make signoff`` in a
+fresh clone at commit 0dbccc7, whose tile is the same as that of run
+lsu_tile_restitch_b. Figures without a run name come from that release
+run. Figures that name run lsu_top_restitch_i come
+from an earlier layout of the top, on the same floorplan, and were not
+measured again.
 
 Hand-off views
 ==============
@@ -143,12 +145,11 @@ is left out of the comparison. The Liberty and LEF carry no date. The GDS
 and the SPEF of the hand-off come from the final stage, which the comparison
 does not run again.
 
-``make handoff-extras`` was run at commit d7343a0 on the views of the tile's
-run lsu_tile_restitch_b and the top's run lsu_top_closure_c, with the maps
-drawn from those runs' sign-off results, outside ``make signoff``. The
-comparison of views written twice ran with the commands of commit 11fa53b on
-the tile's run and the top's previous run lsu_top_restitch_i, and was not
-run again on lsu_top_closure_c.
+``make handoff-extras`` ran inside the release run at 0dbccc7, with the
+maps drawn from that run's sign-off results. The comparison of views
+written twice is not part of ``make signoff``. It ran with the commands of
+commit 11fa53b on the tile's run and on run lsu_top_restitch_i of the top,
+and was not run again on later layouts.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +159,13 @@ run again on lsu_top_closure_c.
      - ``lsu_top``
    * - Link
      - (linked in the top)
-     - 28,006 instances, 8 of them ``lsu_tile``
+     - 28,145 instances, 8 of them ``lsu_tile``
    * - Liberty
      - 513 pins at each corner
      - 2,844 pins at each corner
    * - SPEF
      - 26,180 nets, none loaded without parasitics, 477 open outputs
-     - 31,290 nets, none loaded without parasitics, 228 open outputs and 10
+     - 31,429 nets, none loaded without parasitics, 228 open outputs and 10
        nets with only a driver
    * - UPF
      - 1 name found
@@ -300,8 +301,8 @@ both levels see one mean arrival. The isolation registers and the
 clamps block the tiles' chains.
 
 The insertion delays below were measured by ``make clock-report`` and the
-top's sign-off on the final netlists and extracted parasitics of run
-lsu_top_closure_c. The port budgets count from the mean arrival at the
+top's sign-off on the final netlists and extracted parasitics of the
+release run. The port budgets count from the mean arrival at the
 top's registers, so the chip's tree should reach the ``core_clk`` pin that
 much earlier than the neighbours' registers.
 
@@ -313,19 +314,19 @@ much earlier than the neighbours' registers.
      - Tiles' registers against the top's mean
      - Skew at the port registers (62.5 ps allowed)
    * - SS
-     - 669.3 to 716.3 ps, mean 687.8 ps
-     - -21.1 to -7.6 ps (30 ps allowed)
-     - 28.6 ps
+     - 675.9 to 720.5 ps, mean 695.8 ps
+     - -27.0 to -3.5 ps (30 ps allowed)
+     - 24.7 ps
    * - TT
-     - mean 485.6 ps
+     - mean 490.7 ps
      - not recorded
-     - 23.3 ps
+     - 20.3 ps
    * - FF
-     - 354.1 to 390.2 ps, mean 369.6 ps
-     - +0.7 to +18.0 ps, reported only
-     - 20.6 ps
+     - 360.9 to 391.6 ps, mean 373.5 ps
+     - -10.0 to +20.7 ps, reported only
+     - 18.0 ps
 
-The clock slew is 32.0 ps at TT against 60 ps allowed (same run). The
+The clock slew is 33.1 ps at TT against 60 ps allowed. The
 insertion of ``ring_clk`` is not recorded.
 
 Port budgets
@@ -337,9 +338,9 @@ arrival lies nearest the mean over all the top's registers at each corner
 and do not count. An input with a budget of 500 ps must therefore reach its
 port 500 ps after the edge reaches that register, and must hold until the
 edge reaches it (every minimum delay is 0). An output with 560 ps gives the
-outside 560 ps before the next edge. At SS in run lsu_top_closure_c the
-mean lies 687.8 ps after the ``core_clk`` pin, so a token input is due about
-1,188 ps after the edge at the pin. Before the clock tree is built the
+outside 560 ps before the next edge. At SS in the release run the mean
+lies 695.8 ps after the ``core_clk`` pin, so a token input is due about
+1,196 ps after the edge at the pin. Before the clock tree is built the
 reference is the ideal edge.
 
 .. list-table::
@@ -459,31 +460,31 @@ The static IR drop inside the macro is held to 2.4% of the supply at the
 peak workload's power (0.6% in the tile and 1.8% in the top's grid), which is
 3% at 1.25 times that power. The chip's own grid and package come on top of
 this. The sign-off solves each rail at 0.70 V, the typical supply, with the
-power of the workload run (8.58 mW a tile, 78.98 mW the top with its tiles).
+power of the workload run (8.58 mW a tile, 79.00 mW the top with its tiles).
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Tile (run lsu_tile_restitch_b)
-     - Top (run lsu_top_closure_c)
+     - Tile
+     - Top
      - Both at 1.25 times, of 0.70 V
      - Both at 1.25 times, of 0.63 V
    * - ``VDD_TILE``
      - 0.37% (2.58 mV)
-     - 1.35%
+     - 1.35% (9.46 mV)
      - 2.15%
      - 2.39%
    * - ``VSS``
      - 0.39% (2.71 mV)
-     - 1.38% (9.66 mV)
-     - 2.21%
-     - 2.46%
+     - 1.38% (9.63 mV)
+     - 2.20%
+     - 2.45%
    * - ``VDD``
      -
-     - 0.74%
-     - 0.93%
-     - 1.03%
+     - 0.73% (5.14 mV)
+     - 0.92%
+     - 1.02%
 
 The sums at 1.25 times come from ``make check-targets`` on those sign-off
 results, against 3%. The maps of every rail are in the hand-off.
@@ -647,9 +648,8 @@ unknown until the chain is shifted.
 Known limits and open items
 ===========================
 
-Both levels are signed off by the command (tile run lsu_tile_restitch_b, top
-run lsu_top_closure_c), and flat timing across them passes in every mode at
-SS and FF (``make flat-timing`` on run lsu_top_closure_c).
+Both levels are signed off by the command in the release run at 0dbccc7,
+and flat timing across them passes in every mode at SS and FF there.
 
 .. list-table::
    :header-rows: 1
@@ -658,31 +658,31 @@ SS and FF (``make flat-timing`` on run lsu_top_closure_c).
      - Figure
      - Run
    * - Flat hold at FF inside the top
-     - +0.9 ps, from the ``bank_rsp_data[106]`` input into bank 1's response
-       skid. The chip must hold ``bank_rsp_*`` to the budgets given above
-     - lsu_top_closure_c
+     - +7.0 ps, on the scan path from ``rsp_data[264]`` into bank 2's arbiter, and no less at any input. The chip must hold the top's inputs to the budgets
+       given above
+     - release run at 0dbccc7
    * - The top's own Liberty views
      - ``write_timing_model``'s scalar checks, without the top's derates.
        The tile's views carry derated check tables; the script that writes
        them handles one clock, and the top has two
      -
    * - Clock offset between the levels at FF
-     - +0.7 to +18.0 ps, reported but not bounded. The crossings at FF are
+     - -10.0 to +20.7 ps, reported but not bounded. The crossings at FF are
        held by flat timing
-     - lsu_top_closure_c
+     - release run at 0dbccc7
    * - Clock offset between the levels at SS
-     - within 30 ps on the hand-off's build (-21.1 to -7.6 ps), but not held
-       by the flow from one route to the next: -38.9 ps on the build of the
-       last release run. The tiles are balanced at the tree stage only
-     - lsu_top_closure_c; release run at 69b41bb
+     - -27.0 to -3.5 ps on the hand-off's build, within 30 ps, but not held by
+       the flow from one route to the next (-38.9 ps at 69b41bb). The tiles
+       are balanced at the tree stage only
+     - release runs at 0dbccc7 and 69b41bb
    * - Hold at the scan-enable pins
-     - not timed. Setup is timed by ``make scan-enable-timing`` (1,987 ps
+     - not timed. Setup is timed by ``make scan-enable-timing`` (1,976.5 ps
        from the port at most, against the 10 ns shift period)
-     - lsu_top_closure_c
+     - release run at 0dbccc7
    * - IR drop at the SS corner
      - not solved. The figures above are solved at 0.70 V and read against
        0.70 V and 0.63 V
-     - lsu_top_closure_c, lsu_tile_restitch_b
+     - release run at 0dbccc7
    * - Loads and writes by other agents
      - a load that joins a pending fetch can return a value older than its
        own arrival, so the accelerator orders such writes above this array
@@ -695,16 +695,10 @@ SS and FF (``make flat-timing`` on run lsu_top_closure_c).
 Release 1.0
 ===========
 
-No commit is released yet. These notes describe the hand-off of the tile
-of run lsu_tile_restitch_b (commit e05b80c) and the top of run
-lsu_top_closure_c (commit d7343a0), whose runs give the figures where no
-other run is named. Later builds change the top's layout but not its
-ports, budgets, supplies or sequences.
-
-The last release run, ``make signoff`` in a fresh clone at commit 69b41bb,
-rebuilt both levels and their hand-off. Both sign-off runs passed there,
-and so did flat timing, the simulations on the hand-off netlists, the
-scan-enable timing and the targets; the clock report failed, with tiles 6
-and 7 at -38.9 and -35.6 ps from the top's mean at SS against 30 ps. Its
-steps and causes are in the release record in ``runs/``, and the README
-gives the state of the fixes.
+Release 1.0 is commit 0dbccc7. Its release run, ``make signoff`` in a fresh
+clone with an empty ``build/``, passed all 18 steps, and these notes give
+its figures where no other run is named. ``signoff run --release`` ended
+SIGNOFF PASS (28 passed) on the tile of that build, and on its top it had
+not ended when this was written. The steps, the
+two failed release runs before it and their causes are in the release
+record in ``runs/``.

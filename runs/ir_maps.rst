@@ -5,23 +5,18 @@ The hand-off carries a static drop map of every rail of both levels. ``make
 ir-maps`` draws them from each level's sign-off results (the ir check's
 voltage table and log, the power total of its report, its DEF, and the
 sources in its configuration), full size into ``build/handoff/ir_maps`` and
-small into a folder of choice. The small maps here come from::
-
-    make ir-maps IR_MAPS_SMALL=runs \
-      IR_TOP_SIGNOFF=<finished build>/signoff/lsu_top IR_TILE_SIGNOFF=<finished build>/signoff/lsu_tile \
-      IR_TOP_RUN="lsu_top_closure_c (d7343a0)" IR_TILE_RUN="lsu_tile_restitch_b (e05b80c)"
-
-The results are those of the top's sign-off of run lsu_top_closure_c (built
-at commit d7343a0, recorded in 672a2bd) and the tile's of run
-lsu_tile_restitch_b (commit e05b80c, recorded in 313b5d8). Both passed. The
-sign-off was not run again for this record.
+small into a folder of choice. The small maps here are those that the
+hand-off step of the release run at 0dbccc7 (``make signoff`` in a fresh
+clone, ``runs/release_1_0.rst``) drew into ``build/handoff_checks/ir_maps/small``,
+copied unchanged. The results are those of that run's two sign-off runs,
+both SIGNOFF PASS. The tile is the same as run lsu_tile_restitch_b.
 
 Basis
 -----
 
 The ir check solves each net at 0.70 V, the supply of its typical corner, with
 the power of the workload run (test=workload,seed=1, mode func, TT): 8.58 mW
-for the tile and 78.98 mW for the top, of which 68.6 mW is the eight tiles.
+for the tile and 79.00 mW for the top, of which 68.6 mW is the eight tiles.
 The maps give the drop in mV and in percent of 0.63 V, the specification's
 supply at SS. A drop solved at 0.70 V and read against 0.63 V is the more
 pessimistic figure, because the currents fall with the supply, so the table
@@ -63,18 +58,18 @@ Worst drop per rail and level
      - ``u_tile_6`` (65.862, 447.009)
    * - ``lsu_top``
      - ``VDD``
-     - 5.20 mV
-     - 0.74%
-     - 0.83%
+     - 5.14 mV
+     - 0.73%
+     - 0.82%
      - 1.8%
-     - ``hold10497`` (160.893, 300.510)
+     - ``hold10502`` (160.893, 300.510)
    * - ``lsu_top``
      - ``VSS``
-     - 9.66 mV
+     - 9.63 mV
      - 1.38%
      - 1.53%
      - 1.8%
-     - ``hold11587`` (160.893, 238.140)
+     - ``hold11779`` (160.893, 238.140)
 
 Every level stays within its share on either basis.
 
@@ -84,7 +79,7 @@ Rails across both levels
 The drops of the tile and the top add on ``VDD_TILE`` and ``VSS``. The
 sign-off result states no figure at 1.25 times the workload power, so that
 scaling is the one of ``make check-targets`` (``scripts/targets/ir_share.py``,
-run again here on the same results, which it only reads). Its figures are of
+in the release run). Its figures are of
 0.70 V, and the last column takes the same sum against 0.63 V.
 
 .. list-table::
@@ -101,14 +96,14 @@ run again here on the same results, which it only reads). Its figures are of
      - 2.39%
      - 3%
    * - ``VSS``
-     - 2.71 + 9.66 = 12.37 mV
-     - 2.21%
-     - 2.46%
+     - 2.71 + 9.63 = 12.34 mV
+     - 2.20%
+     - 2.45%
      - 3%
    * - ``VDD``
-     - 5.20 mV (top only)
-     - 0.93%
-     - 1.03%
+     - 5.14 mV (top only)
+     - 0.92%
+     - 1.02%
      - 3%
 
 Every rail passes, with at least 0.5 points to spare on the pessimistic basis.

@@ -219,7 +219,8 @@ setup +12.7 ps and hold +5.6 ps among them. The top's run now follows
 the tile's (commit c6ba47f).
 
 The top's run was started again on that build once the tile's had ended,
-and had not ended when this was written.
+and stopped after 63 minutes, before its end, to free cores for the
+release run at 0dbccc7. Every group that it had finished passed.
 
 Flat timing passed every mode and corner::
 
@@ -242,3 +243,98 @@ mean at SS (tile 4 earliest, tile 0 latest), inside the 30 ps of the
 specification's clock plan. In flat timing each tile's registers sit
 276.6 to 276.9 ps after its clock pin at SS, 12 ps less than the 289.0 ps
 measured on the tile alone, on which the top's tree balances them.
+
+Release run at commit 0dbccc7
+-----------------------------
+
+``make signoff`` ran in a fresh clone at 0dbccc7 with an empty ``build/``
+and 12 threads, from 07:10 to 10:22 UTC, beside the runs on the build at
+84b4109 and, for its last hour, the two ``signoff run --release`` runs. It
+ended "signoff: 18 passed, 0 failed"::
+
+    PASS  tile-final           49 min
+    PASS  tile-abstract         9 min
+    PASS  top-final            71 min
+    PASS  top-bumps             0 min
+    PASS  handoff-tile          0 min
+    PASS  handoff-top           3 min
+    PASS  signoff-lsu_tile      5 min
+    PASS  signoff-lsu_top      36 min
+    PASS  scan-shift-sim        0 min
+    PASS  scan-shift-sim-top   23 min
+    PASS  reset-x-sim           4 min
+    PASS  powerdown-sim         7 min
+    PASS  upf-check             0 min
+    PASS  handoff-extras        1 min
+    PASS  flat-timing          11 min
+    PASS  clock-report          3 min
+    PASS  scan-enable-timing    5 min
+    PASS  check-targets         0 min
+    signoff: 18 passed, 0 failed, logs in build/signoff/steps
+
+The tile at 12 threads came out the same as at 8: every figure of its
+sign-off equals its record, and its measured insertion is again 289.0 ps
+at SS. The top's tree was the same as in both runs at 84b4109, and its
+route took a course of its own::
+
+    4_top_cts           +31.8 / +10.2 ps
+    5_3_top_eco r0       -5.6 /  +3.6 ps, 68 pins over a limit
+                r1      +17.1 /  -3.2 ps
+                r2      +19.9 /  +6.4 ps, margins met
+    5_4_top_eco_vt      +19.9 /  +6.6 ps, no swap
+    6_top_final         +19.9 /  +6.6 ps, 28,137 cells
+
+The threshold ECO now reads the same setup as the routed ECO. Both
+sign-off runs ended SIGNOFF PASS, the top's with its record check passing
+21 of 21 against run lsu_top_closure_d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Setup at SS, hold at FF
+     - +20.7 / +13.8 ps
+     - +19.9 / +7.0 ps
+   * - Port skew at SS, TT, FF (62.5 ps allowed)
+     - 16.5, 15.5, 15.6 ps
+     - 24.7, 20.3, 18.0 ps
+   * - Clock slew at TT (60 ps allowed)
+     - 23.7 ps
+     - 33.1 ps
+   * - Static drop at the workload's power
+     - VSS 0.39%, VDD 0.37%
+     - VSS 1.38%, VDD_TILE 1.35%, VDD 0.73%
+   * - Workload power at TT
+     - 8.58 mW
+     - 79.00 mW with the tiles
+
+Flat timing passed every mode and corner. At SS the worst setup is +19.9
+ps inside the top, in bank 0's arbiter, +20.7 ps inside a tile and +42.0
+ps between the levels. At FF the worst hold is +7.0 ps inside the top, on
+the scan path from ``rsp_data[264]`` into bank 2's arbiter, +13.9 ps inside
+a tile and +18.3 ps between the levels.
+
+The clock report put every tile early at SS, from -27.0 ps (tile 4) to
+-3.5 ps (tile 0), inside the 30 ps of the clock plan with 3 ps to spare.
+At FF the tiles lay -10.0 to +20.7 ps from the top's mean. As in the build
+at 84b4109, each tile's registers sit about 277 ps after its clock pin in
+flat timing at SS, 12 ps less than the 289.0 ps on which the top's tree
+balances them, which accounts for most of the early offset.
+
+check-targets put the array at 239,353 cells (+6.9% on the estimate), SLVT
+at 0.2% of them, the channels at 6.138 um, and the drop at 1.25 times the
+workload's power, both levels together, at 2.15% (VDD_TILE), 2.20% (VSS)
+and 0.92% (VDD) against 3%. The power-down simulation on the hand-off
+netlists accepted 1,047 tokens after the rail returned, and ``scan_en``
+reached its 50,549 pins within 1,976.5 ps at SS.
+
+``signoff run signoff/lsu_tile.toml --release`` on the tile of this build
+ended SIGNOFF PASS (28 passed), and ``signoff run signoff/lsu_top.toml
+--release`` on its top had not ended when this was written.
+
+Not done: the figures were not recorded again with ``--record``, so
+``runs/signoff.csv`` still holds the tile's run lsu_tile_restitch_b and the
+top's run lsu_top_closure_d, against which this run's record checks
+passed. No tag was made; the repository keeps none.

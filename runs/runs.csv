@@ -80,3 +80,6 @@ release_84b4109,lsu_top,4_top_cts,31.8,0.0,10.2,,,,84b4109,release run at 8 thre
 release_84b4109,lsu_top,5_2_top_detailed_route,22.3,0.0,10.0,,0,,84b4109,after the stage's two repair rounds on the new routes (-49.2 / +5.9 before them)
 release_84b4109,lsu_top,5_3_top_eco,12.1,0.0,5.6,,0,,84b4109,margins met in round 3 (rounds: -1.4/-2.0 with 49 pins over a limit; +13.8/+5.2; +16.5/+5.6 with 1 pin over; +12.1/+5.6)
 release_84b4109,lsu_top,5_4_top_eco_vt,-6.7,,5.6,,,,84b4109,stage failed: constraints read before the parasitics; with them after (0dbccc7) the same database reads +14.2 / +5.6
+release_0dbccc7,lsu_top,4_top_cts,31.8,0.0,10.2,,,,0dbccc7,release run of Release 1.0 at 12 threads; tree as in the two runs at 84b4109
+release_0dbccc7,lsu_top,5_3_top_eco,19.9,0.0,6.4,,0,,0dbccc7,margins met in round 2 (rounds: -5.6/+3.6 with 68 pins over a limit; +17.1/-3.2; +19.9/+6.4)
+release_0dbccc7,lsu_top,6_top_final,19.9,0.0,6.6,,,,0dbccc7,28137 cells; threshold ECO +19.9 / +6.6 with no swap

@@ -18,70 +18,55 @@ is frozen as of commit 2ee1451. Layout pictures and run records are in
 
 ## Status
 
-On the development build both levels end SIGNOFF PASS, and flat timing
-across them passes in every mode at SS and FF. The tile is run
-lsu_tile_restitch_b (built at e05b80c, sign-off recorded in 313b5d8;
-`runs/lsu_tile_restitch.rst`). The top is run lsu_top_closure_d, built at
-69b41bb on that tile's views, with its sign-off recorded in 86ab22e
-(`runs/lsu_top_closure.rst`). Its stages now count the port budgets from
-the register nearest the mean arrival on their own parasitics, so the
-flow's final timing lies within 0.3 ps of sign-off's.
-
-`make signoff` in a fresh clone at 69b41bb passed 10 of its 18 steps,
-among them both sign-off runs and flat timing, and failed 8: a race
-between two makes in the top's build folder stopped the top's hand-off
-views and the six steps after them, and the clock report put two tiles
-38.9 and 35.6 ps early against 30 ps, because the global route of that
-commit no longer knew the clock nets (`runs/release_1_0.rst`). Both causes
-are fixed in later commits. The release run at 84b4109 stopped in the
-top's threshold-flavor ECO, which still read its constraints before the
-parasitics; that is fixed in 0dbccc7. The release is therefore not yet
-signed off.
+Both levels are signed off. `make signoff` in a fresh clone at 0dbccc7,
+with an empty `build/`, passed all 18 steps: both levels to GDS with their
+hand-off views, SIGNOFF PASS on each level, flat timing in every mode at SS
+and FF, the clock report, the power-down, four-state reset and scan-shift
+simulations on the hand-off netlists, the UPF check, the scan-enable timing
+and the targets (`runs/release_1_0.rst`). The tile rebuilt to its record,
+run lsu_tile_restitch_b. The top was routed afresh in that run.
 
 ## Targets against results
 
-Figures come from the run named, on the commit given. "signoff lsu_tile" is
-the whole `signoff run signoff/lsu_tile.toml --record` of run
-lsu_tile_restitch_b (recorded in 313b5d8), and "signoff lsu_top" the whole
-`signoff run signoff/lsu_top.toml --record` of run lsu_top_closure_d
-(recorded in 86ab22e; both in `runs/signoff.csv`). "Release run" is `make
-signoff` in a fresh clone at 69b41bb, and "after the release run" the
-steps that it did not reach, run afterwards on the same build
-(`runs/release_1_0.rst`). The top's sign-off times
-each tile by its Liberty view. "flat" is `make flat-timing` on both final
-netlists and their extracted parasitics, "bench" is `signoff run --only
-lock,design,bench` of the level.
+Figures come from the run named, on the commit given. "Release run" is
+`make signoff` in a fresh clone at 0dbccc7 (`runs/release_1_0.rst`):
+"signoff lsu_tile" and "signoff lsu_top" are its whole `signoff run` of
+each level, "flat" its `make flat-timing` on both final netlists and their
+extracted parasitics, and the other steps are named. The top's sign-off
+times each tile by its Liberty view. "bench" is `signoff run --only
+lock,design,bench` of the level. The tile's figures equal those of its
+record, run lsu_tile_restitch_b (`runs/signoff.csv`).
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, tile | 1.25 ns, setup and hold met | setup +20.7 ps (SS), hold +13.8 ps (FF), all modes and corners | signoff lsu_tile (lsu_tile_restitch_b) | 313b5d8 |
-| Core clock at SS, top | 1.25 ns | setup +8.1 ps (SS), hold +5.6 ps (FF), every mode, on the tile's views; release build at 69b41bb: +25.4 / +5.2 ps | signoff lsu_top (lsu_top_closure_d); release run | 86ab22e; 69b41bb |
-| Flat timing, both levels | every mode at SS and FF | setup at SS +20.7 ps (inside a tile), +8.1 ps inside the top, +32.9 ps between the levels; hold at FF +13.9, +6.7 and +9.9 ps; release build: passes, hold inside the top +5.2 ps | make flat-timing (lsu_top_closure_d); release run | 69b41bb |
-| Tile outline | 2:1 rectangle | 123.66 x 61.83 um (7,645.9 um2, goal at most 7,650) | signoff lsu_tile | 313b5d8 |
-| Tile utilization | 58% | 57.9% routed (4,309 um2 of cells and taps in 7,447 um2 of core) | lsu_tile_restitch_b | e05b80c |
-| Tile routing layers | M1 to M6 | signals on M2 to M6, supply pins on M6 | signoff lsu_tile | 313b5d8 |
-| Tile IR drop share | 0.6% | 0.39% (VSS), 0.37% (VDD) | signoff lsu_tile | 313b5d8 |
-| Top IR drop share | 1.8% | 1.38% (VSS), 1.35% (VDD_TILE), 0.74% (VDD); at 1.25 x peak with the tile's share: 2.21%, 2.15%, 0.92% against 3% | signoff lsu_top (lsu_top_closure_d); make check-targets after the release run | 86ab22e; 69b41bb |
-| Tile cells | about 26,000 | 22,452 synthesized (depth 24, the largest allowed), 26,402 placed | signoff lsu_tile | 313b5d8 |
-| Top cells | about 16,000 | 18,671 synthesized, 28,278 in the final layout (release build: 28,286; breakdown of an earlier run in the specification, Size) | lsu_top_closure_d | 69b41bb |
-| Array cells | about 224,000 (an estimate) | 239,502 placed (8 x 26,402 + 28,286), +6.9% | make check-targets after the release run | 69b41bb |
-| SLVT share | at most 28% | tile 0.3%, top 0.0% (12 cells; release build 11) | lsu_top_closure_d; make check-targets after the release run | 69b41bb |
-| Channels between tiles | at most 10 um | 6.138 um | make check-targets after the release run | 69b41bb |
-| Top outline | tiles in one column, strip to the east | 161.692 x 553.734 um, strip 34 um | signoff lsu_top (lsu_top_closure_d) | 86ab22e |
+| Core clock at SS, tile | 1.25 ns, setup and hold met | setup +20.7 ps (SS), hold +13.8 ps (FF), all modes and corners | release run: signoff lsu_tile | 0dbccc7 |
+| Core clock at SS, top | 1.25 ns | setup +19.9 ps (SS), hold +7.0 ps (FF), every mode, on the tile's views | release run: signoff lsu_top | 0dbccc7 |
+| Flat timing, both levels | every mode at SS and FF | setup at SS +20.7 ps inside a tile, +19.9 ps inside the top, +42.0 ps between the levels; hold at FF +13.9, +7.0 and +18.3 ps; every mode passes | release run: flat-timing | 0dbccc7 |
+| Tile outline | 2:1 rectangle | 123.66 x 61.83 um (7,645.9 um2, goal at most 7,650) | release run: signoff lsu_tile | 0dbccc7 |
+| Tile utilization | 58% | 57.9% routed (4,309 um2 of cells and taps in 7,447 um2 of core) | release run: tile-final | 0dbccc7 |
+| Tile routing layers | M1 to M6 | signals on M2 to M6, supply pins on M6 | release run: signoff lsu_tile | 0dbccc7 |
+| Tile IR drop share | 0.6% | 0.39% (VSS), 0.37% (VDD) | release run: signoff lsu_tile | 0dbccc7 |
+| Top IR drop share | 1.8% | 1.38% (VSS), 1.35% (VDD_TILE), 0.73% (VDD); at 1.25 x peak with the tile's share: 2.15% (VDD_TILE), 2.20% (VSS), 0.92% (VDD) against 3% | release run: signoff lsu_top, check-targets | 0dbccc7 |
+| Tile cells | about 26,000 | 22,452 synthesized (depth 24, the largest allowed), 26,402 placed | release run: signoff lsu_tile | 0dbccc7 |
+| Top cells | about 16,000 | 18,671 synthesized, 28,137 in the final layout (breakdown of an earlier run in the specification, Size) | release run: top-final | 0dbccc7 |
+| Array cells | about 224,000 (an estimate) | 239,353 placed (8 x 26,402 + 28,137), +6.9% | release run: check-targets | 0dbccc7 |
+| SLVT share | at most 28% | tile 0.3%, top 0.0% (11 cells) | release run: check-targets | 0dbccc7 |
+| Channels between tiles | at most 10 um | 6.138 um | release run: check-targets | 0dbccc7 |
+| Top outline | tiles in one column, strip to the east | 161.692 x 553.734 um, strip 34 um | release run: signoff lsu_top | 0dbccc7 |
 | Request latency | at most 5 cycles | 4 | bench lsu_top | 50ce7d5 |
 | Response latency | at most 6 cycles | 4 | bench lsu_top | 50ce7d5 |
-| Tile issue rate, four channels | at least 950 per kcycle | 1000 | signoff lsu_tile | 313b5d8 |
+| Tile issue rate, four channels | at least 950 per kcycle | 1000 | release run: signoff lsu_tile | 0dbccc7 |
 | One tile streaming alone | at least 950 per kcycle | 1000 | bench lsu_top | b2c4938 |
-| Two tiles on each bank | at least 3,800 per kcycle | 4000 | bench lsu_top | b2c4938 |
-| Power-down simulation | no unknown output, traffic resumes | pass on both hand-off netlists, 1,047 tokens accepted after the rail returned (`runs/powerdown_sim.rst` has the checks) | powerdown-sim after the release run | 69b41bb |
-| Scan shift, every chain of both levels at once | every chain shifts through the clamps | pass on both hand-off netlists | scan-shift-sim-top after the release run | 69b41bb |
-| Four-state reset | no unknown control output | pass on both hand-off netlists | reset-x-sim after the release run | 69b41bb |
-| Resets alone, together, at minimum length and in each cycle of a transfer | each tested | every row of the specification's reset-test table covered by the tile and top benches | signoff lsu_top (lsu_top_closure_d: bench, gatesim) | 86ab22e |
-| Coverage and mutants, tile | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_tile | 313b5d8 |
-| Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_top (lsu_top_closure_d) | 86ab22e |
-| Clock port skew, top | 62.5 ps at each corner | 23.0 ps at SS (`above_last_q[7]` of bank 1's arbiter at 710.1 ps, mean 687.1 ps), 18.5 ps at TT, 16.3 ps at FF; 0 of 1,559 port registers over; clock slew 32.2 ps at TT against 60 | signoff lsu_top (lsu_top_closure_d) | 86ab22e |
-| Clock offset, tiles to top at SS | within 30 ps | -22.3 to +20.1 ps (FF: -5.3 to +39.4 ps, reported only); **missed on the release build: -38.9 ps (tile 6) and -35.6 ps (tile 7)** | make clock-report (lsu_top_closure_d); release run | 69b41bb |
-| scan_en settles in shift | within the 10 ns shift period | 50,549 SE pins, worst 1,989.7 ps from the port, slew 103.5 ps at most | make scan-enable-timing after the release run | 69b41bb |
+| Two tiles on each bank | at least 3,800 per kcycle | 4000 | release run: signoff lsu_top | 0dbccc7 |
+| Power-down simulation | no unknown output, traffic resumes | pass on both hand-off netlists, 1,047 tokens accepted after the rail returned (`runs/powerdown_sim.rst` has the checks) | release run: powerdown-sim | 0dbccc7 |
+| Scan shift, every chain of both levels at once | every chain shifts through the clamps | pass on both hand-off netlists | release run: scan-shift-sim-top | 0dbccc7 |
+| Four-state reset | no unknown control output | pass on both hand-off netlists | release run: reset-x-sim | 0dbccc7 |
+| Resets alone, together, at minimum length and in each cycle of a transfer | each tested | every row of the specification's reset-test table covered by the tile and top benches | release run: signoff lsu_top (bench, gatesim) | 0dbccc7 |
+| Coverage and mutants, tile | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | release run: signoff lsu_tile | 0dbccc7 |
+| Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | release run: signoff lsu_top | 0dbccc7 |
+| Clock port skew, top | 62.5 ps at each corner | 24.7 ps at SS (`above_last_q[7]` of bank 1's arbiter at 720.5 ps, mean 695.8 ps), 20.3 ps at TT, 18.0 ps at FF; 0 of 1,559 port registers over; clock slew 33.1 ps at TT against 60 | release run: signoff lsu_top | 0dbccc7 |
+| Clock offset, tiles to top at SS | within 30 ps | -27.0 ps (tile 4) to -3.5 ps (tile 0); FF: -10.0 to +20.7 ps, reported only | release run: clock-report | 0dbccc7 |
+| scan_en settles in shift | within the 10 ns shift period | 50,549 SE pins, worst 1,976.5 ps from the port, slew 106.0 ps at most | release run: scan-enable-timing | 0dbccc7 |
 
 ## Building
 
@@ -90,8 +75,9 @@ rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. The test command is `make ci`, which `.ci/run` calls after
 installing what it needs. It last passed in a fresh clone with an empty HOME
-on commit 69b41bb (18 minutes, "ci: 7 passed, 0 failed", counted from the
-records that its seven steps leave in `build/ci`).
+on commit c6ba47f (20 minutes beside a release run, "ci: 7 passed, 0
+failed", counted from the records that its seven steps leave in
+`build/ci`).
 
 | Command | What it does |
 |---|---|
@@ -100,7 +86,7 @@ records that its seven steps leave in `build/ci`).
 | `make top-top_final TOP_BUILD=build/lsu_top` | the top through routing, the timing ECO in rounds on the extracted route, the threshold-flavor ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the constraints of every mode and the UPF of each level, from its final database, in `build/handoff/lsu_tile` and `build/handoff/lsu_top`, with the IR maps of its rails, the power-down simulation log (top), read-back checks of every view and a manifest; `make handoff-selftest` shows each check failing on a broken view, and `make handoff-repeat` writes the netlist and SS abstract twice and compares them |
 | `signoff run signoff/lsu_tile.toml` | the tile's whole sign-off |
-| `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step; the steps that run make follow one another, and the two sign-off runs go beside them (about four hours, outside CI) |
+| `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step; the steps that run make follow one another, and the two sign-off runs go beside them (three to four hours, outside CI) |
 | `make powerdown-sim reset-x-sim scan-shift-sim sim-selftest upf-check` | the project's own gate-level checks, each seen to fail on a broken input |
 | `make flat-timing clock-report` | flat timing of both levels in every mode at SS and FF, and clock arrivals at every register; `make flat-timing-fault` shows both failing on broken inputs |
 | `make scan-enable-timing` | `scan_en` from its port to every SE pin of the tile alone and of the flat top at SS, in `build/scan_enable`: delay, slack against the 10 ns shift period and slew; `make scan-enable-timing-fault` shows it failing on broken inputs |
@@ -109,40 +95,43 @@ records that its seven steps leave in `build/ci`).
 
 ## Release 1.0
 
-No commit is released yet. The last release run, `make signoff` in a
-fresh clone at 69b41bb with an empty `build/`, ended "signoff: 10
-passed, 8 failed". Both sign-off runs passed there (the tile at its
-record, the top at +25.4 ps setup and +5.2 ps hold), and so did flat
-timing and check-targets. The top's hand-off views failed on a race
-between two makes in its build folder, which kept six steps from running;
-run afterwards on the same build, all eight passed. The clock report
-failed: tiles 6 and 7 sat 38.9 and 35.6 ps before the top's mean at SS,
-against 30 ps, because that commit's global route found no clock net. Both
-causes are fixed (86ab22e, 49f995f) and wait for the next release run.
-`signoff run --release` ended SIGNOFF PASS on the tile of record and on
-the top of the release build at 69b41bb. The repository keeps no tags, so none was made.
+Release 1.0 is commit 0dbccc7, and its figures come from its own release
+run: `make signoff` in a fresh clone at 0dbccc7 with an empty `build/` and
+12 threads ended "signoff: 18 passed, 0 failed" in 3 h 12 min.
+`signoff run --release` ended SIGNOFF PASS (28 passed) on the tile of
+that build, and on its top it had not ended when this was written. Later commits add the run records and
+make the top's sign-off run wait for the tile's (c6ba47f). The release run
+kept that order by itself, since its tile's run ended an hour before the
+top was routed. The repository keeps no tags, so none was
+made. The two release runs before it failed, at 69b41bb on a make race and
+the tiles' clock offset, and at 84b4109 in the top's threshold ECO; both
+are recorded in `runs/release_1_0.rst`.
 
 ## Open items
 
-- Release: no commit has passed `make signoff` end to end. The fixes for
-  the two causes at 69b41bb (make race, clock nets unknown to the global
-  route) have had no release run. The top built with the second fix (run
-  lsu_top_closure_e, `runs/lsu_top_closure.rst`) had not finished its ECO
-  when this was written, so neither its clock report nor its sign-off was
-  run.
-- The top's route does not repeat between runs at 6 and 8 threads, and the
-  tiles' clock arrivals moved by up to 25 ps between two such routes of
-  commit 69b41bb (tile 6: -11.5 ps in run lsu_top_closure_d, -38.9 ps in the
-  release build). With the clock nets known to the router again, the trunks
-  keep to M4 to M7, but the tiles are still balanced only at the tree stage,
-  on placement's estimate, and not after the route.
-- The tile's own stages (tree, global route, final) and the threshold ECO
-  of both levels still read the constraints before any parasitics, so their
-  budget reference comes from wireless arrivals. The tile was left as
-  signed off; its sign-off holds +13.8 ps at FF.
+- The tiles are balanced against the top's registers at the tree stage
+  only, on placement's estimate. After the route they sat -27.0 to -3.5
+  ps from the top's mean at SS in the release run, -20.3 to +25.0 ps on
+  the build of the run at 84b4109, and -38.9 ps (tile 6) at 69b41bb, where
+  the global route did not know the clock nets. The route differs between
+  runs at different thread counts. The tile is the same at 8 and 12
+  threads.
+- In flat timing each tile's registers sit about 277 ps after its clock
+  pin at SS, 12 ps less than the 289.0 ps measured on the tile alone, on
+  which the top's tree balances the tiles. Every tile of the release run
+  came out early, tile 4 with 3 ps to spare against the 30 ps bound. The
+  cause of the gap was not traced.
+- The tile's own stages (tree, global route, final) still read the
+  constraints before any parasitics, so their budget reference comes from
+  wireless arrivals. The tile was left as signed off; its sign-off holds
+  +13.8 ps at FF. The threshold ECO of both levels reads them after the
+  extraction since 0dbccc7.
 - The top's routed ECO routes every net again each round, so setup and
-  hold move by a few ps between rounds (run lsu_top_closure_d: -15.6 /
-  +0.3, +2.8 / +5.2, +8.1 / +4.9 ps).
+  hold move by a few ps between rounds (release run at 0dbccc7: -5.6 /
+  +3.6, +17.1 / -3.2, +19.9 / +6.4 ps).
+- The release run's sign-off figures were not written to `runs/signoff.csv`
+  with `--record`. The file holds runs lsu_tile_restitch_b and
+  lsu_top_closure_d, against which the release run's record checks passed.
 - The top's own Liberty views (hand-off) keep `write_timing_model`'s scalar
   checks without the top's derates. The view checks that mend the tile's
   handle a level with one clock, and the top has two.
