@@ -698,7 +698,7 @@ Release 1.0
 Release 1.0 is commit 0dbccc7. Its release run, ``make signoff`` in a fresh
 clone with an empty ``build/``, passed all 18 steps, and these notes give
 its figures where no other run is named. ``signoff run --release`` ended
-SIGNOFF PASS (28 passed) on the tile of that build, and on its top it had
-not ended when this was written. The steps, the
+SIGNOFF PASS on the tile (28 passed) and on the top (30 passed) of that
+build. The steps, the
 two failed release runs before it and their causes are in the release
 record in ``runs/``.

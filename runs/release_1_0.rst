@@ -332,9 +332,10 @@ reached its 50,549 pins within 1,976.5 ps at SS.
 
 ``signoff run signoff/lsu_tile.toml --release`` on the tile of this build
 ended SIGNOFF PASS (28 passed), and ``signoff run signoff/lsu_top.toml
---release`` on its top had not ended when this was written.
-
-Not done: the figures were not recorded again with ``--record``, so
-``runs/signoff.csv`` still holds the tile's run lsu_tile_restitch_b and the
-top's run lsu_top_closure_d, against which this run's record checks
-passed. No tag was made; the repository keeps none.
+--release`` on its top ended SIGNOFF PASS (30 passed), at three threads in
+100 minutes. ``signoff run signoff/lsu_top.toml --record`` on the same
+build then ended SIGNOFF PASS and wrote the top's figures to
+``runs/signoff.csv`` in place of run lsu_top_closure_d's (setup +19.9 ps
+for +8.1, hold +7.0 ps for +5.6, 79.00 mW for 79.02). The tile's record,
+run lsu_tile_restitch_b, equals this build's tile and was not written
+again. No tag was made; the repository keeps none.

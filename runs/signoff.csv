@@ -19,16 +19,16 @@ lsu_top,bench_cycles,5916
 lsu_top,bench_request_latency,4
 lsu_top,bench_response_latency,4
 lsu_top,bench_tile_requests_per_kcycle,1000
-lsu_top,cell_area_um2,3610.82
+lsu_top,cell_area_um2,3600.95
 lsu_top,core_area_um2,88716.4
 lsu_top,die_area_um2,89534.4
 lsu_top,excepted_endpoints,3970
 lsu_top,exceptions,11
-lsu_top,hold_slack_ns,0.005565
+lsu_top,hold_slack_ns,0.007041
 lsu_top,max_delays_ns,1.25
 lsu_top,period_ns,1.25
-lsu_top,power_mw,79.0222
-lsu_top,setup_slack_ns,0.008051
+lsu_top,power_mw,79.0016
+lsu_top,setup_slack_ns,0.019871
 lsu_top,synth_cells,18671
 lsu_top,timed_endpoints,31117
-lsu_top,wire_length_um,424611
+lsu_top,wire_length_um,424303

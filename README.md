@@ -35,7 +35,8 @@ each level, "flat" its `make flat-timing` on both final netlists and their
 extracted parasitics, and the other steps are named. The top's sign-off
 times each tile by its Liberty view. "bench" is `signoff run --only
 lock,design,bench` of the level. The tile's figures equal those of its
-record, run lsu_tile_restitch_b (`runs/signoff.csv`).
+record, run lsu_tile_restitch_b, and the top's record in `runs/signoff.csv`
+was written by `signoff run --record` on the release run's build.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
@@ -98,8 +99,8 @@ failed", counted from the records that its seven steps leave in
 Release 1.0 is commit 0dbccc7, and its figures come from its own release
 run: `make signoff` in a fresh clone at 0dbccc7 with an empty `build/` and
 12 threads ended "signoff: 18 passed, 0 failed" in 3 h 12 min.
-`signoff run --release` ended SIGNOFF PASS (28 passed) on the tile of
-that build, and on its top it had not ended when this was written. Later commits add the run records and
+`signoff run --release` ended SIGNOFF PASS on the tile (28 passed) and on
+the top (30 passed) of that build. Later commits add the run records and
 make the top's sign-off run wait for the tile's (c6ba47f). The release run
 kept that order by itself, since its tile's run ended an hour before the
 top was routed. The repository keeps no tags, so none was
@@ -129,9 +130,6 @@ are recorded in `runs/release_1_0.rst`.
 - The top's routed ECO routes every net again each round, so setup and
   hold move by a few ps between rounds (release run at 0dbccc7: -5.6 /
   +3.6, +17.1 / -3.2, +19.9 / +6.4 ps).
-- The release run's sign-off figures were not written to `runs/signoff.csv`
-  with `--record`. The file holds runs lsu_tile_restitch_b and
-  lsu_top_closure_d, against which the release run's record checks passed.
 - The top's own Liberty views (hand-off) keep `write_timing_model`'s scalar
   checks without the top's derates. The view checks that mend the tile's
   handle a level with one clock, and the top has two.
