@@ -26,7 +26,15 @@ set_max_transition 320 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 # M7 has no pins and carries only the long buses, so it keeps more of its
 # tracks than the layers below.
-set_global_routing_layer_adjustment M2-M6 0.3
+# M2 to M6 keep a quarter of their tracks for the detailed router. With
+# 0.3, the first release run at 3be9028 stopped here (GRT-0116, 16 gcells
+# over by one, after all 50 extra iterations) in the channel between tiles 1
+# and 2 where it meets the strip: the last gcell column west of the strip
+# offered 19 to 23 horizontal tracks to 20 to 24 nets, the strip's clamp and
+# status nets and the cells that placement spreads into the channel's end.
+# The whole die uses 18% of its tracks there. With 0.25 the same placement
+# routed with no overflow after two extra iterations (+17.2 / +6.9 ps).
+set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.1
 source [file dirname [info script]]/clock_rule.tcl
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_top_congestion.rpt -verbose
