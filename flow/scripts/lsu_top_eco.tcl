@@ -30,7 +30,8 @@ foreach corner $corners {
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M6 0.3
+# the global route's adjustments (lsu_top_global_route.tcl says why 0.25)
+set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.1
 
 # A round of repair starts when setup or hold falls under these margins, or
