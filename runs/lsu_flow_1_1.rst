@@ -163,5 +163,36 @@ routed ECO after it changes no clock net, but the fill and the final
 extraction were not run.
 
 The stage left setup at +2.2 ps and hold at +5.4 ps in the flow's timing,
-which the routed ECO's first round read again. The build went on into the
-ECO, which had not finished when this record was written.
+which the routed ECO's first round read again.
+
+The same build then ran the routed ECO, the threshold-flavor ECO and the
+final stage (``make top_final`` from the ECO on, with the scripts of commit
+d0c04ae, whose ECO equals 3be9028's). The ECO's first round repaired 30
+nets for slew and added 21 hold buffers, and the route of the 111 nets with
+new or moved pins took 40 minutes beside another build and left no
+violation. Its second round read every margin met::
+
+    5_3_top_eco r0    +2.2 / +5.4 ps, 69 pins over a limit
+                r1    +8.6 / +6.0 ps, none over, kept
+    5_4_top_eco_vt    +8.6 / +6.0 ps, no swap
+    6_top_final       +8.6 / +6.0 ps, 28,220 cells
+
+The worst setup paths run from the ``core_rst_n`` port into bank 0's
+arbiter (+8.6 ps) and from ``scan_en`` into the ring's configuration
+registers (+9.8 ps). The ECO report counts one clock net among the nets that
+it touched; the line "wires taken up 0 nets" means that the incremental
+global route had already taken up their wires.
+
+``make clock-report`` and ``make flat-timing`` on the final top, with the
+Release 1.0 tile's netlist and SPEF, passed (top's mean 675.9 ps at SS and
+361.1 ps at FF)::
+
+    tile               0      1      2      3      4      5      6      7
+    final, SS       -11.4   -2.0   -1.5   +1.1   -2.3   +2.3   -2.6   +1.6 ps
+    final, FF       +16.6  +19.9  +14.7  +11.7   +6.6  +12.2  +17.6  +22.4 ps
+
+The ECO and the final stage moved no tile by more than 0.1 ps from the
+clock stage's database. Flat timing passed every mode at SS and FF: at SS
+setup +8.4 ps inside the top, +20.7 ps inside a tile and +59.5 ps between
+the levels; at FF hold +6.8, +13.9 and +10.9 ps. This is a development top
+on the Release 1.0 tile, not a release.

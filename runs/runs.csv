@@ -86,5 +86,5 @@ release_0dbccc7,lsu_top,6_top_final,19.9,0.0,6.6,,,,0dbccc7,28137 cells; thresho
 lsu_tile_insertion,lsu_tile,abstract,,,,,,,5a0e9bd,abstract of the release build's tile with the insertion table (SS 271.5 to 291.2 ps over 20.9 to 97.8 ps of pin slew); views byte for byte as released; the top's count of each tile within 0.24 ps of flat timing at SS (7.1 to 7.6 ps with 289.0 ps)
 lsu_tile_rule_all,lsu_tile,5_2_detailed_route,-1.1,,8.7,,0,,87ddc24,clock rule on all 902 clock nets and constraints after parasitics; threshold ECO stopped on negative slack (path into a clock gate)
 lsu_tile_rule_trunks,lsu_tile,6_final,22.9,0.0,2.3,,0,,ad2d14b,clock rule on 251 trunk nets; 26311 cells; signoff run SIGNOFF PASS (28 passed) with hold +2.2 ps at SS on scan_in[2]
-lsu_top_repeat_c3,lsu_top,5_3_top_clock,2.2,,5.4,,0,,87ee7fa,first of two builds of 8516272 equal through the detailed route (428141.1 um); clock stage put tiles -11.3 to +2.3 ps at SS in flat clock report; ECO not finished
+lsu_top_repeat_c3,lsu_top,6_top_final,8.6,0.0,6.0,,0,,d0c04ae,first of two builds of 8516272 equal through the detailed route (428141.1 um); clock stage (87ee7fa) and ECO in two rounds; 28220 cells; flat clock report -11.4 to +2.3 ps at SS on the final top; flat timing passed every mode; Release 1.0 tile
 lsu_top_repeat_c4,lsu_top,5_2_top_detailed_route,,,,,0,,8516272,second build; every stage equal to the first through the detailed route; stopped in the clock stage for memory
