@@ -154,6 +154,11 @@ table above is still Release 1.0's.
   session of their own (a1ef14e, 87ee7fa).
 - The tile's tree, global-route and final stages read the constraints
   after the parasitics that they time (87ddc24).
+- The top's routes keep a quarter of the tracks of M2 to M6 for the
+  detailed router, in place of 0.3 (24e70cc, 2b356bf). At 0.3 the first
+  release run of Release 1.1 stopped at the top's global route, one track
+  short in 16 gcells at the mouth of the channel between tiles 1 and 2
+  (`runs/release_1_1.rst`).
 - The top's own Liberty views carry derated check tables on both clocks,
   and the hand-off's read-back check fails a view without them (ea55fd0).
 - `make scan-enable-timing` times hold at every SE pin at SS and FF, with
@@ -161,9 +166,13 @@ table above is still Release 1.0's.
 
 ## Open items
 
-- Release 1.1 has had no release run. Its flow changes have been tried on
-  development builds only (`runs/lsu_flow_1_1.rst`), and the figures in
-  the table above are Release 1.0's.
+- Release 1.1 has no passing release run. The first, at 3be9028, built
+  and signed off the tile and stopped at the top's global route ("signoff:
+  6 passed, 12 failed", `runs/release_1_1.rst`). The figures in the table
+  above are Release 1.0's. A development top of the new flow on the Release
+  1.0 tile went through its ECO and final stage, and flat timing and the
+  clock report passed on it, every tile within -11.4 to +2.3 ps of the
+  top's mean at SS (`runs/lsu_flow_1_1.rst`, run lsu_top_repeat_c3).
 - Release 1.0's tiles were balanced at the tree stage only, on placement's
   estimate, and came out -27.0 to -3.5 ps from the top's mean at SS, and
   -30.2 ps (tile 4) in the rebuild of 6af1e3c. The post-route clock stage
