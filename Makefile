@@ -334,7 +334,7 @@ $(BUILD)/5_2_top_detailed_route.odb: $(BUILD)/5_2_top_detailed_route.hash
 top_clock: $(BUILD)/5_3_top_clock.odb
 
 $(BUILD)/5_3_top_clock.hash: $(BUILD)/5_2_top_detailed_route.odb FORCE
-	$(call stamp,$@,,$(BUILD)/5_2_top_detailed_route.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_clock.tcl flow/scripts/tile_insertion.tcl flow/scripts/route_repair.tcl flow/scripts/extract.tcl)
+	$(call stamp,$@,,$(BUILD)/5_2_top_detailed_route.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_clock.tcl flow/scripts/tile_insertion.tcl flow/scripts/route_repair.tcl flow/scripts/route_access.tcl flow/scripts/extract.tcl)
 
 $(BUILD)/5_3_top_clock.odb: $(BUILD)/5_3_top_clock.hash
 	INPUT_DB=$(BUILD)/5_2_top_detailed_route.odb OUTPUT_DB=$@ \
@@ -344,7 +344,7 @@ $(BUILD)/5_3_top_clock.odb: $(BUILD)/5_3_top_clock.hash
 top_eco: $(BUILD)/5_3_top_eco.odb
 
 $(BUILD)/5_3_top_eco.hash: $(BUILD)/5_3_top_clock.odb FORCE
-	$(call stamp,$@,,$(BUILD)/5_3_top_clock.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_eco.tcl flow/scripts/route_repair.tcl flow/scripts/extract.tcl)
+	$(call stamp,$@,,$(BUILD)/5_3_top_clock.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_eco.tcl flow/scripts/route_repair.tcl flow/scripts/route_access.tcl flow/scripts/extract.tcl)
 
 $(BUILD)/5_3_top_eco.odb: $(BUILD)/5_3_top_eco.hash
 	INPUT_DB=$(BUILD)/5_3_top_clock.odb OUTPUT_DB=$@ \

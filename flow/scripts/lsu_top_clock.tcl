@@ -1,6 +1,7 @@
 # lsu_top tile clock balance on the extracted route: reads INPUT_DB and the tile's Liberty from TILE_ABSTRACT, writes OUTPUT_DB
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_repair.tcl
+source [file dirname [info script]]/route_access.tcl
 source [file dirname [info script]]/tile_insertion.tcl
 
 set abstract [expr {[info exists ::env(TILE_ABSTRACT)] ? $::env(TILE_ABSTRACT) : "build/lsu_tile/abstract"}]
@@ -110,7 +111,7 @@ proc place_and_route {before step} {
     }
   }
   puts $report "  step $step: [dict size $touched] nets routed again: [dict keys $touched]"
-  route_again $build/reports/5_3_top_clock_drc.rpt
+  route_near_pins $build/reports/5_3_top_clock_drc.rpt
   set violations [repair_routing $build/reports/5_3_top_clock_drc.rpt [detailed_route_num_drvs] 3]
   puts $report "  step $step: violations $violations"
   if {$violations > 0} {

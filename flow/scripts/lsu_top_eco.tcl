@@ -22,6 +22,7 @@
 # threshold-flavor ECO after it judges that database.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_repair.tcl
+source [file dirname [info script]]/route_access.tcl
 
 set abstract [expr {[info exists ::env(TILE_ABSTRACT)] ? $::env(TILE_ABSTRACT) : "build/lsu_tile/abstract"}]
 foreach corner $corners {
@@ -178,7 +179,7 @@ for {set round 0} {1} {incr round} {
   puts $report "wires taken up  $taken nets, $clock_nets of them clock nets"
   check_supplies
 
-  route_again $build/reports/5_3_top_eco_drc.rpt
+  route_near_pins $build/reports/5_3_top_eco_drc.rpt
   set violations [repair_routing $build/reports/5_3_top_eco_drc.rpt [detailed_route_num_drvs] 3]
   puts $report "violations      $violations"
   if {$violations > 0} {
