@@ -494,3 +494,56 @@ both levels, and each is shown by the failing case given.
        flat top is timed from its own port.
      - ``make scan-enable-timing`` on the release build: tile +27.4 / +35.2
        ps, flat top +74.0 / +61.6 ps
+   * - 44
+     - The tiles were balanced at the tree stage on placement's estimate of
+       the clock wires. The route then brought every tile's clock pin 15 to
+       27 ps earlier, and a rebuild of 6af1e3c put tile 4 at -30.2 ps from
+       the top's mean at SS, against 30.
+     - high
+     - A stage after the detailed route (``5_3_top_clock``) puts a buffer
+       at each tile pin early by more than 10 ps and sizes each pin's
+       driver, each step timed on the extracted wires, so that every tile
+       lies within the 15 ps design target.
+     - ``make clock-report`` on the final development top of the new flow
+       (run lsu_top_repeat_c3): -11.4 to +2.3 ps at SS. A release run has
+       not yet measured it
+   * - 45
+     - With the clock rule (double spacing on M4 to M7) on every clock net
+       of the tile, 902 nets with the leaves, the tile's route came out at
+       -1.1 ps on a path into a clock gate, against +20.7 ps without the
+       rule.
+     - medium
+     - In the tile the rule stays on the 251 trunk nets, which feed no
+       register or clock gate (commit ad2d14b); the top keeps it on all 353
+       of its clock nets.
+     - runs lsu_tile_rule_all and lsu_tile_rule_trunks; the first release
+       run at 3be9028 rebuilt the tile equal to the second (+22.9 ps)
+   * - 46
+     - On the tile of commit 3be9028 the top's global route, keeping 0.3
+       of M2 to M6 for the detailed router, ended one track short in 16
+       gcells at the mouth of the channel between tiles 1 and 2, and the
+       release run stopped there.
+     - high
+     - The top's routes keep a quarter of those tracks (commits 24e70cc,
+       2b356bf).
+     - the second release run, begun at 2b356bf: no overflow after two
+       extra iterations, and a detailed route with no violation left
+   * - 47
+     - An incremental detailed route on the routed top stopped on one tile
+       pin without an access point after another (DRT-1231), on nets that
+       the stage had not changed. Routing the one net again cost a start of
+       the router, five minutes, each time; the clock stage of the second
+       top build stopped on five pins of tile 0 in 28 minutes.
+     - medium
+     - The nets of every pin within 5 um of the stopping pin, on every
+       tile, are routed again together (commit bf4fcc0).
+     - the clock stage of the second top build of 2b356bf at bf4fcc0: one
+       stop, 344 nets routed again, no violation left
+   * - 48
+     - The tile meets hold at SS by +2.2 ps on ``scan_in[2]``, whose flop
+       its tree clocks 53 ps after the tile's mean, against its port
+       budget. The tile has no timing repair after its route.
+     - low
+     - None yet. The top drives the tile's scan inputs from its own chain
+       and the flat top times them; the margin is listed in the README.
+     - the tile's sign-off in the release runs at 3be9028 and 2b356bf
