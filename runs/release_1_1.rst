@@ -81,3 +81,54 @@ keep a quarter of the tracks of M2 to M6 for the detailed router, in place
 of 0.3 (commits 24e70cc and 2b356bf). On the same tree database the global
 route then ended with no overflow after two extra iterations, with setup
 +17.2 ps and hold +6.9 ps after its repair.
+
+Second release run, begun at commit 2b356bf
+-------------------------------------------
+
+``make signoff`` started at 22:01 UTC in a fresh clone at 2b356bf with an
+empty ``build/``. Beside it, a second top build ran in another clone
+(``make top-top_final``) from a copy of the first run's tile views, which
+equal this run's: it is the second build of part 1 of the release, and it
+ran about an hour ahead of the release run's top.
+
+The tile rebuilt to the same figures as in the first run (tile-final 49
+minutes, its sign-off SIGNOFF PASS, +22.9 / +2.2 ps). The top's global route
+on the new adjustment ended with no overflow, and the detailed route took 65
+minutes to no violation, in 29 iterations, 21 of them on the last one or two
+violations (426,217.8 um of wire).
+
+Both top builds agreed at every stage through the detailed route, in cell
+and net counts, wire length, the stages' setup and hold and the DEF written
+from each database (``runs/lsu_top_repeat_compare_1_1.txt``, ``make
+repeat-compare``)::
+
+    3_top_place            33,024 instances    setup +61.7 ps
+    4_top_cts              38,952              +23.0 / +12.0 ps
+    5_1_top_global_route   39,179              +17.2 / +6.9 ps
+    5_2_top_detailed_route 39,179              426,217.8 um, 0 violations
+
+The clock stage
+~~~~~~~~~~~~~~~
+
+The second build reached the post-route clock stage first. On the extracted
+route the tiles lay -22.1 to +6.6 ps from the top's mean at SS. The first
+step put a BUFx4 at the pins of tiles 0, 1, 2, 3, 5 and 6, and its
+incremental route then stopped on ``u_tile_0/rsp_data[10]`` (DRT-1231, a pin
+without an access point) on a net that the stage had not changed. The
+flow's answer, taking up that one net and starting the router again, met
+four more such pins on tile 0's east edge (rsp_data[12], out_data[61],
+rsp_data[9] and [11]), five minutes a start, and the stage was stopped
+after 28 minutes. The route now takes up the nets of every pin within 5 um
+of a stopping pin on all eight tiles together (commit bf4fcc0). On the same
+database it stopped once, routed 344 nets again with the step's 12, and
+ended with no violation in 45 minutes. After the first step the tiles lay
+-8.9 to +23.1 ps at SS, and the second step sizes each pin's driver.
+
+The release run's clone was moved from 2b356bf to bf4fcc0 at 23:54, while
+its top was in the detailed route. The commits between them change only
+the clock stage, the routed ECO and the Makefile's list of their inputs; the
+stages before them kept their stamps, which hash the content of every input,
+and the clock stage ran on bf4fcc0's scripts. The release run therefore is
+not a run of one commit from an empty folder: its tile, placement, tree and
+routes are 2b356bf's, which bf4fcc0 builds alike, and its clock stage and
+later steps are bf4fcc0's.
