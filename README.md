@@ -39,6 +39,17 @@ With both orderings fixed, two top builds of one commit in clean folders at
 8 threads agreed at every stage through the detailed route
 (`runs/lsu_top_repeat.rst`).
 
+Release 1.1 is under way and not signed off (`runs/release_1_1.rst`). Its
+first release run, at 3be9028, rebuilt the tile equal, stage by stage, to
+its development build and signed it off, and stopped at the top's global
+route, one track short at the mouth of the channel between tiles 1 and 2.
+The second, begun at 2b356bf with the top's routes keeping a quarter of
+M2 to M6 for the detailed router, and its second top build agreed at every
+stage through the detailed route. Its clone was moved to bf4fcc0 before the
+post-route clock stage, whose incremental route had stopped on tile pins
+without access points; the run was still in the clock stage when this was
+written.
+
 ## Targets against results
 
 Figures come from the run named, on the commit given. "Release run" is
@@ -89,9 +100,9 @@ rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. The test command is `make ci`, which `.ci/run` calls after
 installing what it needs. It last passed in a fresh clone with an empty HOME
-on commit 768521a (about 15 minutes beside a development build, "ci: 7
-passed, 0 failed", counted from the records that its seven steps leave in
-`build/ci`). Later commits change documents only.
+and no other environment on commit 7d28884 (13 minutes beside two top
+builds, "ci: 7 passed, 0 failed", counted from the records that its seven
+steps leave in `build/ci`). Later commits change documents only.
 
 Every layout stage of both levels runs at 8 threads (`LAYOUT_THREADS` in
 the Makefile), whatever `THREADS` gives; `THREADS` sets the sign-off runs
@@ -154,6 +165,9 @@ table above is still Release 1.0's.
   session of their own (a1ef14e, 87ee7fa).
 - The tile's tree, global-route and final stages read the constraints
   after the parasitics that they time (87ddc24).
+- The clock stage and the routed ECO, when their route stops on a tile
+  pin without an access point, take up the nets of every pin within 5 um
+  of it on all tiles and start again (bf4fcc0; `flow/scripts/route_access.tcl`).
 - The top's routes keep a quarter of the tracks of M2 to M6 for the
   detailed router, in place of 0.3 (24e70cc, 2b356bf). At 0.3 the first
   release run of Release 1.1 stopped at the top's global route, one track
@@ -191,11 +205,17 @@ table above is still Release 1.0's.
   trunks alone (ad2d14b) it came out at +22.9 ps setup and +2.3 ps hold in
   its own final timing, the hold on a scan input into a flop clocked 53 ps
   after the tile's mean. That tile's own sign-off ended SIGNOFF PASS with
-  hold +2.2 ps at SS (Release 1.0: +13.8 ps worst), and no top has been
-  built on it. The tile has no timing repair after its route.
-- The tile's tree, global-route and final stages read the constraints
-  after the parasitics from 87ddc24 on. A tile built that way has not yet
-  been through a release run.
+  hold +2.2 ps at SS (Release 1.0: +13.8 ps worst). Both release runs of
+  Release 1.1 rebuilt it to the same figures. The tile has no timing repair
+  after its route (design review, row 48).
+- `flow/scripts/route_access.tcl` repeats the retry loop of `route_again`
+  in `route_repair.tcl`, which the detailed-route stages of both levels
+  still use for their repair rounds. Merging the two changes an input of
+  those stages and so rebuilds both levels from their detailed route; it
+  waits for the next release run.
+- The second release run of Release 1.1 began at 2b356bf and went on at
+  bf4fcc0 from the top's clock stage, so it is not a run of one commit from
+  an empty folder (`runs/release_1_1.rst`).
 - The Release 1.0 hand-off's Liberty views predate the derated check tables
   of the top and the comment that the hand-off check reads, so they fail
   `make handoff-extras` at later commits until they are written again.
