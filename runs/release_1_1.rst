@@ -122,7 +122,24 @@ after 28 minutes. The route now takes up the nets of every pin within 5 um
 of a stopping pin on all eight tiles together (commit bf4fcc0). On the same
 database it stopped once, routed 344 nets again with the step's 12, and
 ended with no violation in 45 minutes. After the first step the tiles lay
--8.9 to +23.1 ps at SS, and the second step sizes each pin's driver.
+-8.9 to +23.1 ps at SS. The second step sized each pin's driver on those
+wires (BUFx8 for tiles 0 and 3, BUFx5 for 1 and 5, BUFx6f for 2, BUFx4f for
+4 and 6; tile 7 kept the tree's balance buffer, no size coming nearer) and
+routed the 14 nets again in 50 minutes, with no stop and no violation left.
+In the top's count on the new extracted wires, from the top's mean::
+
+    tile          0      1      2      3      4      5      6      7
+    step 0     -10.1  -19.1  -10.5  -10.8   +6.6  -16.5  -22.1   -9.0 ps (SS)
+    step 1     +21.3  +12.7  +23.1  +21.8   +6.6  +15.8  +10.2   -8.9 ps (SS)
+    step 2      +1.3   +0.7   -1.4   +2.0   -5.3   +3.2   -1.5   -9.5 ps (SS)
+                +28.1  +22.9  +15.0  +17.4   +6.4  +15.6  +20.1  +19.4 ps (FF)
+
+Every tile is inside the 15 ps design target at SS in the top's count;
+the flat clock report on the final netlists is the measure that counts, and
+it had not run when this was written. The stage left setup at +11.1 ps and
+hold at +0.4 ps for the routed ECO. The release run's clock stage followed
+the second build's about 50 minutes behind, with the same sequence of
+violation counts in its first step's route.
 
 The release run's clone was moved from 2b356bf to bf4fcc0 at 23:54, while
 its top was in the detailed route. The commits between them change only
