@@ -134,9 +134,20 @@ In the top's count on the new extracted wires, from the top's mean::
     step 2      +1.3   +0.7   -1.4   +2.0   -5.3   +3.2   -1.5   -9.5 ps (SS)
                 +28.1  +22.9  +15.0  +17.4   +6.4  +15.6  +20.1  +19.4 ps (FF)
 
-Every tile is inside the 15 ps design target at SS in the top's count;
-the flat clock report on the final netlists is the measure that counts, and
-it had not run when this was written. The stage left setup at +11.1 ps and
+Every tile is inside the 15 ps design target at SS in the top's count.
+``make clock-report`` on the stage's database (its netlist written by the
+hand-off's script, with its last extraction and the release run's tile
+netlist and SPEF) read the same within 0.9 ps, from the top's mean of 675.2
+ps at SS and 359.5 ps at FF::
+
+    tile          0      1      2      3      4      5      6      7
+    flat, SS    +2.2   +0.6   -1.1   +2.9   -6.2   +3.1   -2.4   -9.7 ps
+    flat, FF   +29.1  +23.3  +16.3  +18.4   +6.9  +16.1  +20.6  +19.9 ps
+
+The tiles' registers sit 265.7 to 272.6 ps after their pins at SS, the
+table's spread over the pins' slews of 35.8 to 59.5 ps. The clock report on
+the final netlists is the measure that counts, and it had not run when
+this was written. The stage left setup at +11.1 ps and
 hold at +0.4 ps for the routed ECO. The release run's clock stage followed
 the second build's about 50 minutes behind, with the same sequence of
 violation counts in its first step's route.
