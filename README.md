@@ -190,12 +190,14 @@ table above is still Release 1.0's.
 - Release 1.0's tiles were balanced at the tree stage only, on placement's
   estimate, and came out -27.0 to -3.5 ps from the top's mean at SS, and
   -30.2 ps (tile 4) in the rebuild of 6af1e3c. The post-route clock stage
-  that balances them on the extracted trees has run on a development build
-  only, where it took the tiles from -10.0 to -22.5 ps after the route to
-  -11.1 ps (tile 0) and -2.3 to +2.3 ps (the others) in the top's own count,
-  and `make clock-report` on that database read -11.3 to +2.3 ps at SS
-  (`runs/lsu_flow_1_1.rst`). Each of its two steps took 25 to 35 minutes
-  beside other runs, since the router visits the whole die for 14 nets.
+  that balances them on the extracted trees has not yet reached a signed-off
+  top. On the development top of the Release 1.0 tile, `make clock-report`
+  on the final netlists read -11.4 to +2.3 ps at SS
+  (`runs/lsu_flow_1_1.rst`); on the clock stage's database of Release
+  1.1's second top build it read -9.7 to +3.1 ps (`runs/release_1_1.rst`).
+  At FF the tiles lie 6.9 to 29.1 ps late there, reported only. Each of the
+  stage's two steps took 45 to 50 minutes beside another build, since the
+  router visits the whole die for the 12 to 14 nets that it changes.
 - The clock nets route together with the signal nets in the detailed
   route, not before them, since the router takes no set of nets to route
   first. They keep that route through the clock stage's and the ECO's
