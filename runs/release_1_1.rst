@@ -149,8 +149,25 @@ table's spread over the pins' slews of 35.8 to 59.5 ps. The clock report on
 the final netlists is the measure that counts, and it had not run when
 this was written. The stage left setup at +11.1 ps and
 hold at +0.4 ps for the routed ECO. The release run's clock stage followed
-the second build's about 50 minutes behind, with the same sequence of
-violation counts in its first step's route.
+the second build's about 50 minutes behind and came out the same: the two
+builds agree through the clock stage in every figure that ``make
+repeat-compare`` takes and in the DEF written from each database
+(``runs/lsu_top_repeat_compare_1_1.txt``)::
+
+    5_3_top_clock          39,185 instances    +11.1 / +0.4 ps, 426,234.9 um
+
+The two database files themselves differ in their bytes, as the earlier
+stages' files do not; what differs was not traced, and lies outside what
+the DEF holds.
+
+State when this was written (02:15 UTC): the second build's routed ECO
+had repaired 37 nets for slew and added 102 hold buffers in its first
+round, and its route, which again stopped once on
+``u_tile_0/rsp_data[10]`` and took up 344 nets, was in its repair rounds.
+The release run was in its routed ECO. Neither had reached a final top, so
+the run has no summary line yet, and the flat timing, the clock report on
+final netlists, both levels' ``--release`` runs and the comparison past the
+clock stage are still to come.
 
 The release run's clone was moved from 2b356bf to bf4fcc0 at 23:54, while
 its top was in the detailed route. The commits between them change only
