@@ -45,10 +45,12 @@ its development build and signed it off, and stopped at the top's global
 route, one track short at the mouth of the channel between tiles 1 and 2.
 The second, begun at 2b356bf with the top's routes keeping a quarter of
 M2 to M6 for the detailed router, and its second top build agreed at every
-stage through the detailed route. Its clone was moved to bf4fcc0 before the
-post-route clock stage, whose incremental route had stopped on tile pins
-without access points; the run was still in the clock stage when this was
-written.
+stage through the post-route clock stage, in the DEF written from each
+stage's database. Its clone was moved to bf4fcc0 before that stage, whose
+incremental route had stopped on tile pins without access points. The
+clock stage put every tile within -9.7 to +3.1 ps of the top's mean at SS
+in `make clock-report` on its database. When this was written, both builds
+were in the routed ECO, and no final top of Release 1.1 existed.
 
 ## Targets against results
 
