@@ -148,7 +148,7 @@ are recorded in `runs/release_1_0.rst`.
 
 Release 1.1 is to make the top rebuild to its own sign-off and its tile
 offsets independent of the route. The flow has changed as follows since
-Release 1.0. No release run of it has been made yet, so every figure in the
+Release 1.0. No release run of it has passed yet, so every figure in the
 table above is still Release 1.0's.
 
 - Layout stages run at a fixed 8 threads (8b34040).
