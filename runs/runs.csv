@@ -88,3 +88,7 @@ lsu_tile_rule_all,lsu_tile,5_2_detailed_route,-1.1,,8.7,,0,,87ddc24,clock rule o
 lsu_tile_rule_trunks,lsu_tile,6_final,22.9,0.0,2.3,,0,,ad2d14b,clock rule on 251 trunk nets; 26311 cells; signoff run SIGNOFF PASS (28 passed) with hold +2.2 ps at SS on scan_in[2]
 lsu_top_repeat_c3,lsu_top,6_top_final,8.6,0.0,6.0,,0,,d0c04ae,first of two builds of 8516272 equal through the detailed route (428141.1 um); clock stage (87ee7fa) and ECO in two rounds; 28220 cells; flat clock report -11.4 to +2.3 ps at SS on the final top; flat timing passed every mode; Release 1.0 tile
 lsu_top_repeat_c4,lsu_top,5_2_top_detailed_route,,,,,0,,8516272,second build; every stage equal to the first through the detailed route; stopped in the clock stage for memory
+release_1_1_a_tile,lsu_tile,6_final,22.9,0.0,2.2,,0,,3be9028,first release run of Release 1.1; tile equal in every stage's DEF to lsu_tile_rule_trunks; signoff run SIGNOFF PASS (27 passed) and --release SIGNOFF PASS; hold worst at SS on scan_in[2]
+release_1_1_a_top,lsu_top,4_top_cts,23.0,0.0,12.0,16,,,3be9028,first release run of Release 1.1; global route stopped with 16 gcells one track over at the mouth of the channel between tiles 1 and 2 (layer adjustment 0.3)
+release_1_1_b_top,lsu_top,5_3_top_clock,11.1,,0.4,0,0,,2b356bf/bf4fcc0,second release run of Release 1.1 (clone moved to bf4fcc0 before the clock stage); equal to the second build through the clock stage; routed ECO under way at landing
+lsu_top_1_1_second,lsu_top,5_3_top_clock,11.1,,0.4,0,0,,2b356bf/bf4fcc0,second top build beside the release run from a copy of its tile views; clock stage put tiles -9.7 to +3.1 ps at SS in make clock-report; routed ECO under way at landing
