@@ -177,3 +177,38 @@ and the clock stage ran on bf4fcc0's scripts. The release run therefore is
 not a run of one commit from an empty folder: its tile, placement, tree and
 routes are 2b356bf's, which bf4fcc0 builds alike, and its clock stage and
 later steps are bf4fcc0's.
+
+Third release run, at commit be3ebf3
+------------------------------------
+
+The machine was replaced between sessions (its cache folder, which held the
+earlier builds, was empty). ``make signoff`` started at 02:37 UTC on 26
+December 2026 in a fresh clone at be3ebf3 with an empty ``build/``, at the
+Makefile's 8 layout and 8 sign-off threads. At 03:37, when the run's tile
+views had passed, a second clone of the same commit began the top's second
+build (``make top-top_final TOP_BUILD=build/lsu_top``) from a copy of those
+views, at a lower scheduling priority so that the release run kept its
+cores; the thread counts of both builds are the Makefile's.
+
+``make ci`` ran in a third fresh clone of be3ebf3 beside the tile's flow,
+with an empty HOME and no other environment (``env -i``, ``.ci/run``):
+"ci: 7 passed, 0 failed" in 15 minutes.
+
+The tile
+~~~~~~~~
+
+``tile-final`` passed in 55 minutes (beside ``make ci``) and the tile's
+sign-off run of ``make signoff`` ended SIGNOFF PASS in 7 minutes. Every
+stage of the tile, in the figures and the DEF checksum that ``make
+repeat-compare`` takes, equals those of the two tile builds made before the
+machine was replaced, run lsu_tile_rule_trunks (ad2d14b) and the tile of the
+first release run (3be9028): ``runs/lsu_tile_repeat_compare_be3ebf3.txt``.
+The tile so rebuilds to one layout on two machines, at +22.9 ps setup and
++2.3 ps hold in its final stage's timing.
+
+``signoff run signoff/lsu_tile.toml --release`` on this tile ended
+"SIGNOFF PASS lsu_tile: 27 passed; not applicable: lock, frozen, macros,
+antenna, rebuilt, levels, faults" in 26 minutes at two threads, beside the
+two top builds. Its figures: setup +22.9 ps, hold +2.2 ps, 4,275.7 um2 of
+cells, 164,740 um of wire, 8.56 mW. The lock check has nothing to compare
+in a clone outside the project's workspace.
