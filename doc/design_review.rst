@@ -547,3 +547,31 @@ both levels, and each is shown by the failing case given.
      - None yet. The top drives the tile's scan inputs from its own chain
        and the flat top times them; the margin is listed in the README.
      - the tile's sign-off in the release runs at 3be9028 and 2b356bf
+   * - 49
+     - Each call of the detailed router on the routed top takes 45 to 60
+       minutes at 8 threads, whatever the number of nets that it routes
+       again: its first two iterations pass over the whole die, about 20
+       minutes each, most of it in three of the ten progress steps that it
+       prints. The top calls it four to six times after its detailed route,
+       so ``make signoff`` outlasts a working session and no release run of
+       1.1 has reached a final top.
+     - high
+     - None yet. Probes on the detailed route of be3ebf3 showed that the
+       time is neither the nets taken up after a stop (43 in place of 344)
+       nor the clock rule on the changed clock nets. The means left are
+       fewer calls of the router (the clock stage's sizing folded into the
+       ECO's first round, or one route for the clock stage) or more
+       threads for the top's stages.
+     - the third release run at be3ebf3: the clock stage's first step, 55
+       minutes, and the two probes on its detailed-route database
+   * - 50
+     - Every later call of the router on the routed top stops at once on
+       ``u_tile_0/rsp_data[10]`` without an access point (DRT-1231), even
+       when no net has been taken up; taking up that net alone, it stops
+       next on ``rsp_data[12]``.
+     - medium
+     - The stage's takeup of the nets near the pin (row 47) lets the route
+       go on after one stop. Why the first detailed route leaves the pin so
+       was not traced.
+     - a probe of the router on the detailed route of be3ebf3 with no net
+       taken up, and one taking up the stopping net alone

@@ -212,3 +212,75 @@ antenna, rebuilt, levels, faults" in 26 minutes at two threads, beside the
 two top builds. Its figures: setup +22.9 ps, hold +2.2 ps, 4,275.7 um2 of
 cells, 164,740 um of wire, 8.56 mW. The lock check has nothing to compare
 in a clone outside the project's workspace.
+
+The top
+~~~~~~~
+
+The top's placement, tree and global route gave the figures of the second
+run: setup +61.7 ps after placement, +23.0 / +12.0 ps after the tree,
++17.2 / +6.9 ps after the global route's repair. The detailed route ended
+with no violation at 426,217 um of wire, as in the second run, but took
+1 h 39 min in place of 65 minutes: its first four iterations took 22, 35,
+20 and 12 minutes, the first two beside the second top build, the other 25
+iterations 7 minutes together. The clock stage's extraction put the tiles
+where the second run's did, -10.1 to +6.6 ps at SS (tiles 0 to 7: -10.1,
+-19.1, -10.5, -10.8, +6.6, -16.5, -22.1, -9.0 ps from the top's mean), and
+its first step put a buffer at tiles 0, 1, 2, 3, 5 and 6 again, and its
+second sized the same drivers to the same cells. The stage ended at
++11.1 / +0.4 ps with 39,185 instances and 426,234.9 um of wire after 1 h
+48 min, as in the second run.
+
+Every stage of this top through the clock stage equals, in the figures and
+the DEF checksum that ``make repeat-compare`` takes, the two top builds of
+the second run, made on the machine before its replacement
+(``runs/lsu_top_repeat_compare_be3ebf3.txt``). With the tile's equality
+above, the flow so far gives one layout on two machines at 8 threads, at
+both levels, through the post-route clock stage.
+
+The second top build was stopped at 05:00 in its detailed route, which it
+shared with the release run's to within a minute, so that the release run
+had the cores to itself; it gave no figure that the release run does not.
+
+Where the top's time goes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step of the clock stage and each round of the routed ECO runs the
+detailed router on the routed top. On this machine the clock stage's first
+step, which routes 12 clock nets again, took 55 minutes:
+
+    1.4 min   pin access, then the router stopped on u_tile_0/rsp_data[10]
+              (DRT-1231), and the nets of the 344 pins near it were taken up
+    1.2 min   pin access again and the guides
+    20.8 min  iteration 0, over the whole die, 328 violations left
+    23.4 min  iteration 1, over the whole die
+    3 min     iterations 2 to 12, on the last violations
+    5 min     database, extraction and timing
+
+In both long iterations three of the ten progress steps that the router
+prints took about five minutes each, and the other seven a minute or less
+together. Two probes on a copy of the same
+detailed-route database, each running the stage's first step with one
+change, left that pattern as it was:
+
+- taking up the 43 nets near the stopping pin on tile 0 alone, in place of
+  the 344 on all eight tiles: iteration 0 took 22.3 minutes (85
+  violations), and the router stopped on no other pin;
+- also taking the clock rule off the 12 nets: the same batches took five
+  minutes each again.
+
+Two more probes ran the router on the detailed-route database with no net
+taken up: it stopped at once on u_tile_0/rsp_data[10] (DRT-1231), and,
+taking up that net alone and starting again, next on rsp_data[12] and then
+on out_data[61], as the second run's clock stage had with the one-net
+answer. The stop so comes from the detailed route's own wires at that
+pin, not from the nets that a stage changes, and the cause was not traced.
+That probe was stopped before it routed, so the time of a call that
+routes nothing again is not known.
+
+So neither the number of nets taken up nor the clock rule sets the time;
+each call of the router costs two passes over the whole die of about 20
+minutes each on this machine. A top build makes four to six such calls
+after its detailed route (two in the clock stage, one to three in the ECO
+with its repair rounds). That is why ``make signoff`` takes more than one
+session here: the tile takes 55 minutes, the top through its detailed route
+2 hours, and the clock stage and the ECO 3 to 4 hours more.

@@ -46,11 +46,17 @@ route, one track short at the mouth of the channel between tiles 1 and 2.
 The second, begun at 2b356bf with the top's routes keeping a quarter of
 M2 to M6 for the detailed router, and its second top build agreed at every
 stage through the post-route clock stage, in the DEF written from each
-stage's database. Its clone was moved to bf4fcc0 before that stage, whose
-incremental route had stopped on tile pins without access points. The
-clock stage put every tile within -9.7 to +3.1 ps of the top's mean at SS
-in `make clock-report` on its database. When this was written, both builds
-were in the routed ECO, and no final top of Release 1.1 existed.
+stage's database. The clock stage put every tile within -9.7 to +3.1 ps of
+the top's mean at SS in `make clock-report` on its database. The third, at
+be3ebf3 on a replaced machine, rebuilt the tile equal in every stage's DEF
+to the tiles built before the replacement, and the tile's `--release` run
+ended SIGNOFF PASS; `make ci` passed in a fresh clone of that commit. Its
+top reproduced the earlier figures through the clock stage's extraction,
+and no run has yet reached a final top of Release 1.1: on this machine the
+top's clock stage and routed ECO take three to four hours, since each call
+of the detailed router on the routed top makes two passes over the whole
+die of about 20 minutes each (`runs/release_1_1.rst`, "Where the top's
+time goes").
 
 ## Targets against results
 
@@ -121,7 +127,7 @@ sign-off run that goes beside the top's layout in `make signoff`.
 | `make top-top_final TOP_BUILD=build/lsu_top` | the top through routing, the timing ECO in rounds on the extracted route, the threshold-flavor ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the constraints of every mode and the UPF of each level, from its final database, in `build/handoff/lsu_tile` and `build/handoff/lsu_top`, with the IR maps of its rails, the power-down simulation log (top), read-back checks of every view and a manifest; `make handoff-selftest` shows each check failing on a broken view, and `make handoff-repeat` writes the netlist and SS abstract twice and compares them |
 | `signoff run signoff/lsu_tile.toml` | the tile's whole sign-off |
-| `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step; the steps that run make follow one another, and the two sign-off runs go beside them (three to four hours, outside CI) |
+| `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step; the steps that run make follow one another, and the two sign-off runs go beside them (outside CI; more than six hours on this machine at the Makefile's thread counts, see `runs/release_1_1.rst`) |
 | `make powerdown-sim reset-x-sim scan-shift-sim sim-selftest upf-check` | the project's own gate-level checks, each seen to fail on a broken input |
 | `make flat-timing clock-report` | flat timing of both levels in every mode at SS and FF, and clock arrivals at every register; `make flat-timing-fault` shows both failing on broken inputs |
 | `make scan-enable-timing` | `scan_en` from its port to every SE pin of the tile alone and of the flat top, in `build/scan_enable`: delay, slack against the 10 ns shift period and slew at SS, hold at SS and FF; `make scan-enable-timing-fault` shows it failing on broken inputs |
@@ -184,7 +190,9 @@ table above is still Release 1.0's.
 
 - Release 1.1 has no passing release run. The first, at 3be9028, built
   and signed off the tile and stopped at the top's global route ("signoff:
-  6 passed, 12 failed", `runs/release_1_1.rst`). The figures in the table
+  6 passed, 12 failed", `runs/release_1_1.rst`). The second and third
+  (2b356bf, be3ebf3) did not reach a final top within their sessions, whose
+  stops ended them. The figures in the table
   above are Release 1.0's. A development top of the new flow on the Release
   1.0 tile went through its ECO and final stage, and flat timing and the
   clock report passed on it, every tile within -11.4 to +2.3 ps of the
@@ -197,9 +205,25 @@ table above is still Release 1.0's.
   on the final netlists read -11.4 to +2.3 ps at SS
   (`runs/lsu_flow_1_1.rst`); on the clock stage's database of Release
   1.1's second top build it read -9.7 to +3.1 ps (`runs/release_1_1.rst`).
-  At FF the tiles lie 6.9 to 29.1 ps late there, reported only. Each of the
-  stage's two steps took 45 to 50 minutes beside another build, since the
-  router visits the whole die for the 12 to 14 nets that it changes.
+  At FF the tiles lie 6.9 to 29.1 ps late there, reported only.
+- Each call of the detailed router on the routed top, for the clock
+  stage's two steps and for each round of the routed ECO, takes 45 to 60
+  minutes on this machine at 8 threads, whatever the number of nets it
+  routes: its first two iterations each pass over the whole die in about
+  20 minutes, most of it in three of the ten progress steps that the
+  router prints. Taking up
+  43 nets in place of 344, or taking the clock rule off the changed clock
+  nets, left that time as it was (`runs/release_1_1.rst`, "Where the top's
+  time goes"). The top's layout so takes about five hours or more from its
+  placement, and `make signoff` does not fit in one working session here. Fewer calls of the
+  router after the detailed route (the clock stage's sizing step folded
+  into the ECO's first round, or a clock stage that needs one route), or
+  more threads for the top's stages, are the means left; none is built yet.
+- Every later call of the router on the routed top stops at once on
+  u_tile_0/rsp_data[10] (DRT-1231), even with no net taken up (probe on the
+  detailed route of be3ebf3); with that one net taken up it stops next on
+  rsp_data[12]. The stop costs a start of the router, and the nets near the
+  pin are routed again each time (design review, row 47).
 - The clock nets route together with the signal nets in the detailed
   route, not before them, since the router takes no set of nets to route
   first. They keep that route through the clock stage's and the ECO's
