@@ -51,7 +51,7 @@ lsu_top_bands_b_final,lsu_top,6_top_final (outside make),8.5,0.0,-0.6,,,3916,44a
 lsu_tile_restitch_b,lsu_tile,5_1_global_route,8.6,0.0,14.1,0,,,e05b80c,chains stitched again along the clock leaves after the tree; 732 hold buffers after the tree; 123.66 x 61.83 um
 lsu_tile_restitch_b,lsu_tile,5_2_detailed_route,,,,,0,,e05b80c,violations 10316 1486 1012 26 1 1 0; 48.6 min on 8 threads
 lsu_tile_restitch_b,lsu_tile,5_3_eco,18.5,0.0,13.8,,,,e05b80c,one register (free_data[50] SDFHx4) swapped to LVT for a net 4.4 ps over the 320 ps slew limit at SS
-lsu_tile_restitch_b,lsu_tile,6_final,18.5,0.0,13.8,,,4309,e05b80c,26402 cells; 57.9%; 69 SLVT; signoff lsu_tile SIGNOFF PASS (setup +20.7 ps SS, hold +13.8 ps FF, IR 0.37/0.39%)
+lsu_tile_restitch_b,lsu_tile,6_final,18.5,0.0,13.8,,,4309,e05b80c,"26402 cells; 57.9%; 69 SLVT; signoff lsu_tile SIGNOFF PASS (setup +20.7 ps SS, hold +13.8 ps FF, IR 0.37/0.39%)"
 lsu_top_restitch_d,lsu_top,6_top_final,14.5,0.0,6.1,0,0,,4a53ea9,far-sink buffers below their leaf; 28379 cells; signoff lsu_top SIGNOFF FAIL on port skew (97.0 ps at SS); setup +5.6 ps hold +1.2 ps
 lsu_top_restitch_e,lsu_top,5_1_top_global_route,9.0,0.0,10.1,0,,,cb495af,far-sink buffers driven from their leaf buffer's input net
 lsu_top_restitch_e,lsu_top,5_2_top_detailed_route,,,,,0,,cb495af,violations 10067 1454 898 26 3 3 0; 25.7 min on 8 threads
@@ -92,3 +92,9 @@ release_1_1_a_tile,lsu_tile,6_final,22.9,0.0,2.2,,0,,3be9028,first release run o
 release_1_1_a_top,lsu_top,4_top_cts,23.0,0.0,12.0,16,,,3be9028,first release run of Release 1.1; global route stopped with 16 gcells one track over at the mouth of the channel between tiles 1 and 2 (layer adjustment 0.3)
 release_1_1_b_top,lsu_top,5_3_top_clock,11.1,,0.4,0,0,,2b356bf/bf4fcc0,second release run of Release 1.1 (clone moved to bf4fcc0 before the clock stage); equal to the second build through the clock stage; routed ECO under way at landing
 lsu_top_1_1_second,lsu_top,5_3_top_clock,11.1,,0.4,0,0,,2b356bf/bf4fcc0,second top build beside the release run from a copy of its tile views; clock stage put tiles -9.7 to +3.1 ps at SS in make clock-report; routed ECO under way at landing
+release_1_1_c_tile,lsu_tile,6_final,22.9,0.0,2.2,,0,,be3ebf3,third release run of Release 1.1 on the replaced machine; tile equal in every stage's DEF to the tiles of ad2d14b and 3be9028; signoff run SIGNOFF PASS and --release SIGNOFF PASS (27 passed)
+release_1_1_c_top,lsu_top,5_3_top_clock,11.1,0.0,0.4,0,0,,be3ebf3,third release run of Release 1.1; equal to both top builds of 2b356bf/bf4fcc0 in every stage's DEF through the clock stage; detailed route 1 h 39 min; clock stage 1 h 48 min; routed ECO under way at landing
+lsu_top_1_1_second_c,lsu_top,5_1_top_global_route,17.2,0.0,6.9,0,,,be3ebf3,second top build beside the third release run; stopped in its detailed route to leave the release run the cores
+lsu_top_probe_near_43,lsu_top,5_2_top_detailed_route,,,,,,,be3ebf3+probe,clock stage step 1 on the release run's detailed route taking up the 43 nets near the stopping pin on tile 0 alone: iteration 0 22.3 min (85 violations) against 20.8 min with 344 nets; stopped after it
+lsu_top_probe_no_rule,lsu_top,5_2_top_detailed_route,,,,,,,be3ebf3+probe,as lsu_top_probe_near_43 with the clock rule taken off the 12 changed clock nets: the same slow batches; stopped in iteration 0
+lsu_top_probe_no_change,lsu_top,5_2_top_detailed_route,,,,,,,be3ebf3+probe,the router on the release run's detailed route with no net taken up: stopped at once on u_tile_0/rsp_data[10] (DRT-1231); taking up the one stopping net each time it stopped next on rsp_data[12] and out_data[61]; stopped

@@ -107,10 +107,10 @@ Tools: Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog,
 rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. The test command is `make ci`, which `.ci/run` calls after
-installing what it needs. It last passed in a fresh clone with an empty HOME
-and no other environment on commit 7d28884 (13 minutes beside two top
-builds, "ci: 7 passed, 0 failed", counted from the records that its seven
-steps leave in `build/ci`). Later commits change documents only.
+installing what it needs. It last passed in a fresh clone with an empty HOME and no other environment
+(`env -i`, `.ci/run`) on commit be3ebf3, on the replaced machine: "ci: 7
+passed, 0 failed" in 15 minutes beside the tile's flow. Later commits
+change documents only.
 
 Every layout stage of both levels runs at 8 threads (`LAYOUT_THREADS` in
 the Makefile), whatever `THREADS` gives; `THREADS` sets the sign-off runs
@@ -127,7 +127,7 @@ sign-off run that goes beside the top's layout in `make signoff`.
 | `make top-top_final TOP_BUILD=build/lsu_top` | the top through routing, the timing ECO in rounds on the extracted route, the threshold-flavor ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the constraints of every mode and the UPF of each level, from its final database, in `build/handoff/lsu_tile` and `build/handoff/lsu_top`, with the IR maps of its rails, the power-down simulation log (top), read-back checks of every view and a manifest; `make handoff-selftest` shows each check failing on a broken view, and `make handoff-repeat` writes the netlist and SS abstract twice and compares them |
 | `signoff run signoff/lsu_tile.toml` | the tile's whole sign-off |
-| `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step; the steps that run make follow one another, and the two sign-off runs go beside them (outside CI; more than six hours on this machine at the Makefile's thread counts, see `runs/release_1_1.rst`) |
+| `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step; the steps that run make follow one another, and the two sign-off runs go beside them (outside CI; on this machine, at the Makefile's thread counts, the third release run of Release 1.1 was still in the top's routed ECO after five hours, see `runs/release_1_1.rst`) |
 | `make powerdown-sim reset-x-sim scan-shift-sim sim-selftest upf-check` | the project's own gate-level checks, each seen to fail on a broken input |
 | `make flat-timing clock-report` | flat timing of both levels in every mode at SS and FF, and clock arrivals at every register; `make flat-timing-fault` shows both failing on broken inputs |
 | `make scan-enable-timing` | `scan_en` from its port to every SE pin of the tile alone and of the flat top, in `build/scan_enable`: delay, slack against the 10 ns shift period and slew at SS, hold at SS and FF; `make scan-enable-timing-fault` shows it failing on broken inputs |
