@@ -277,6 +277,11 @@ pin, not from the nets that a stage changes, and the cause was not traced.
 That probe was stopped before it routed, so the time of a call that
 routes nothing again is not known.
 
+A last probe told the router to reuse the access points of the first
+detailed route in place of finding its own (``detailed_route
+-no_pin_access``), to see whether the stop would go; the router aborted on
+an assertion in its table of access points before it routed.
+
 So neither the number of nets taken up nor the clock rule sets the time;
 each call of the router costs two passes over the whole die of about 20
 minutes each on this machine. A top build makes four to six such calls

@@ -98,3 +98,4 @@ lsu_top_1_1_second_c,lsu_top,5_1_top_global_route,17.2,0.0,6.9,0,,,be3ebf3,secon
 lsu_top_probe_near_43,lsu_top,5_2_top_detailed_route,,,,,,,be3ebf3+probe,clock stage step 1 on the release run's detailed route taking up the 43 nets near the stopping pin on tile 0 alone: iteration 0 22.3 min (85 violations) against 20.8 min with 344 nets; stopped after it
 lsu_top_probe_no_rule,lsu_top,5_2_top_detailed_route,,,,,,,be3ebf3+probe,as lsu_top_probe_near_43 with the clock rule taken off the 12 changed clock nets: the same slow batches; stopped in iteration 0
 lsu_top_probe_no_change,lsu_top,5_2_top_detailed_route,,,,,,,be3ebf3+probe,the router on the release run's detailed route with no net taken up: stopped at once on u_tile_0/rsp_data[10] (DRT-1231); taking up the one stopping net each time it stopped next on rsp_data[12] and out_data[61]; stopped
+lsu_top_probe_no_access,lsu_top,5_2_top_detailed_route,,,,,,,be3ebf3+probe,clock stage step 1 on the release run's detailed route with the router told to reuse the access points in the database (detailed_route -no_pin_access): the router aborted on an assertion in its pin-access table (signal 6) before routing
