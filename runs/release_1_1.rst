@@ -289,3 +289,18 @@ after its detailed route (two in the clock stage, one to three in the ECO
 with its repair rounds). That is why ``make signoff`` takes more than one
 session here: the tile takes 55 minutes, the top through its detailed route
 2 hours, and the clock stage and the ECO 3 to 4 hours more.
+
+State at landing
+~~~~~~~~~~~~~~~~
+
+When this was written (08:10 UTC, five and a half hours into the run), the
+release run was in its routed ECO: round 0 had found 13 pins over a slew
+or load limit and 40 within 3% of one at +11.1 / +0.4 ps, repaired them,
+and its route, which again stopped once on u_tile_0/rsp_data[10] and took
+up 344 nets, was in its second iteration. The run has no summary line,
+no final top, no flat timing or clock report of a final 1.1 top, no
+``--release`` run of the top and no second build past the detailed route,
+and the stop at the end of this working session ends it. Its folder is
+kept on this machine's cache for the next session, but a release run is
+to be one ``make signoff`` from an empty folder, so it can serve there as
+a record of the stages' times and figures, not as the release run.
