@@ -293,7 +293,7 @@ session here: the tile takes 55 minutes, the top through its detailed route
 State at landing
 ~~~~~~~~~~~~~~~~
 
-When this was written (08:10 UTC, five and a half hours into the run), the
+When this was written (08:05 UTC, five and a half hours into the run), the
 release run was in its routed ECO: round 0 had found 13 pins over a slew
 or load limit and 40 within 3% of one at +11.1 / +0.4 ps, repaired them,
 and its route, which again stopped once on u_tile_0/rsp_data[10] and took
