@@ -51,9 +51,10 @@ the top's mean at SS in `make clock-report` on its database. The third, at
 be3ebf3 on a replaced machine, rebuilt the tile equal in every stage's DEF
 to the tiles built before the replacement, and the tile's `--release` run
 ended SIGNOFF PASS; `make ci` passed in a fresh clone of that commit. Its
-top reproduced the earlier figures through the clock stage's extraction,
-and no run has yet reached a final top of Release 1.1: on this machine the
-top's clock stage and routed ECO take three to four hours, since each call
+top equals the earlier builds in every stage's DEF through the clock stage
+(`runs/lsu_top_repeat_compare_be3ebf3.txt`), and no run has yet reached a
+final top of Release 1.1: on this machine the top's clock stage took 1 h 48
+min and the routed ECO takes an hour or more a round, since each call
 of the detailed router on the routed top makes two passes over the whole
 die of about 20 minutes each (`runs/release_1_1.rst`, "Where the top's
 time goes").
