@@ -297,7 +297,10 @@ When this was written (08:05 UTC, five and a half hours into the run), the
 release run was in its routed ECO: round 0 had found 13 pins over a slew
 or load limit and 40 within 3% of one at +11.1 / +0.4 ps, repaired them,
 and its route, which again stopped once on u_tile_0/rsp_data[10] and took
-up 344 nets, was in its second iteration. The run has no summary line,
+up 344 nets, was in its second iteration. At 08:23 that route had ended
+with 3 violations, and the stage's repair of them, 4 nets taken up, was
+one more call of the router, again starting with a pass over the whole
+die. The run has no summary line,
 no final top, no flat timing or clock report of a final 1.1 top, no
 ``--release`` run of the top and no second build past the detailed route,
 and the stop at the end of this working session ends it. Its folder is
