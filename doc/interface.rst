@@ -24,7 +24,8 @@ sets, its valid outputs read 0 at the top whether or not they were taken.
 
 Edge C0 below is the first ``core_clk`` edge at which a reset is sampled high,
 and R0 the same for ``ring_clk``. A ready register loads 1 at C0 at the
-earliest, so the earliest transfer after a reset is at C1.
+earliest, so the earliest transfer at a valid/ready port after a reset is at
+C1. The tile's response port, which has no ready, takes a response from C0.
 
 After a reset of at least its minimum length every top output is 0 or 1,
 data outputs included, and keeps a known value from then on. The exception is
@@ -388,7 +389,8 @@ The station holds the regions and presents them on ``cfg_region``. It toggles
 ``cfg_req``, and once at R0 after a ring reset, at most once per ``ring_clk``
 cycle. The tile loads all four copies on every change of ``cfg_load`` that it
 sees outside reset. Changes that reach its synchronizer output during reset
-are absorbed.
+are absorbed. A change that reaches it at the last reset edge loads the copies
+at C0, and ``cfg_req`` then stays low.
 
 .. list-table:: Region load after a tile reset
    :header-rows: 1
@@ -608,8 +610,9 @@ Resets at the ports
      - After it ends
    * - ``rst_n`` of a tile
      - ``in_ready``, ``out_valid``, ``req_valid``, ``cfg_req``, ``stat_ack``
-       and ``stat_*`` are 0. ``rsp_valid`` and ``stat_req`` are not acted
-       on, and ``cfg_load`` changes are absorbed.
+       and ``stat_*`` are 0 from the first edge that samples it low. A
+       transfer at that edge is lost with the reset. ``rsp_valid`` and
+       ``stat_req`` are not acted on, and ``cfg_load`` changes are absorbed.
      - ``cfg_req`` rises at C0. ``in_ready`` rises after the region handshake.
        ``stat_req`` is answered from C0 if it differs from ``stat_ack``.
    * - ``core_rst_n``
@@ -619,9 +622,13 @@ Resets at the ports
      - ``bank_rsp_ready`` rises at C0, so a response can be taken at C1. The
        isolation registers follow ``tile_iso`` from its synchronizer.
    * - ``tile_rst_n``
-     - the tiles as above. The crossbar drains every tile.
-     - the drain ends when each tile's count is 0, or one cycle later. A
-       tile's requests wait at its request port until then.
+     - the tiles as above, through each tile's reset register, so ``in_ready``
+       at the top falls one edge after the first edge that samples
+       ``tile_rst_n`` low, and tokens taken at these two edges are lost. The
+       crossbar drains every tile.
+     - the drain ends when each tile's count is 0, or one cycle later, and
+       ``req_ready`` rises at the edge after that. A tile's requests wait at
+       its request port until then.
    * - ``ring_rst_n``
      - ``ring_out`` is 0 and ``ring_in`` is not sampled. Every station register
        takes its reset value, and ``stat_req`` and ``cfg_load`` are 0.
@@ -697,7 +704,9 @@ Where requests meet
        lowest-numbered tile above the last one granted first, and the other
        waits in its port skid.
    * - A response arrives for a tile that is draining
-     - It is taken from its skid and dropped, and the tile's count goes down.
+     - It passes the tile's return arbiter like any response, one a cycle,
+       moving its last grant, and is dropped at the return register. The
+       tile's count goes down.
    * - A tile starts to drain with a request at the head of its port skid
      - The skid is flushed. If the bank arbiter takes the head in that same
        cycle, the request still enters the bank skid and is counted, and its
@@ -709,8 +718,11 @@ Where requests meet
        or has a stale phase
      - Dropped in the tile. No slot or entry changes and the error flag sets.
    * - A bank answers one request twice
-     - The second response finds its slot no longer waiting, or waiting with
-       the other phase, and is dropped with the error flag.
+     - It is dropped with the error flag while the slot is no longer waiting
+       or waits with the other phase. A repeat that comes when the slot waits
+       again with the same phase, an even number of passes later, is taken as
+       that slot's response, and the real one is then dropped with the error
+       flag.
    * - A late response after ``core_rst_n``
      - Not allowed. The banks are reset with ``core_rst_n``, because the drain
        counts restart at 0.
