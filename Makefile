@@ -35,10 +35,12 @@ SDC_FLOW ?= constraints/$(LEVEL)_flow.sdc
 $(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
 export LEVEL TOP BUILD THREADS FLOW_HOME PLATFORM_DIR SDC_FUNC SDC_SHIFT SDC_FLOW VIEW_CHECKS VIEW_CLOCK_SLEW
 
-# Layout stages run at a fixed thread count, whatever THREADS gives. The
-# detailed route and the ECO rounds are not known to give the same result at
-# another count, and the released layout was built at this one.
-LAYOUT_THREADS := 8
+# Layout stages run at a fixed thread count for each level, whatever THREADS
+# gives, because the detailed route and the ECO rounds are not known to give
+# the same result at another count. The tile runs at 8. The top runs at
+# LEVEL_LAYOUT_THREADS from its level file, since each call of the router on
+# its routed die takes most of an hour at 8.
+LAYOUT_THREADS := $(or $(LEVEL_LAYOUT_THREADS),8)
 export LAYOUT_THREADS
 OPENROAD := openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 YOSYS := yosys -q -l
@@ -334,7 +336,7 @@ $(BUILD)/5_2_top_detailed_route.odb: $(BUILD)/5_2_top_detailed_route.hash
 top_clock: $(BUILD)/5_3_top_clock.odb
 
 $(BUILD)/5_3_top_clock.hash: $(BUILD)/5_2_top_detailed_route.odb FORCE
-	$(call stamp,$@,,$(BUILD)/5_2_top_detailed_route.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_clock.tcl flow/scripts/tile_insertion.tcl flow/scripts/route_repair.tcl flow/scripts/route_access.tcl flow/scripts/extract.tcl)
+	$(call stamp,$@,,$(BUILD)/5_2_top_detailed_route.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_clock.tcl flow/scripts/clock_balance.tcl flow/scripts/tile_insertion.tcl flow/scripts/route_repair.tcl flow/scripts/route_access.tcl flow/scripts/extract.tcl)
 
 $(BUILD)/5_3_top_clock.odb: $(BUILD)/5_3_top_clock.hash
 	INPUT_DB=$(BUILD)/5_2_top_detailed_route.odb OUTPUT_DB=$@ \
@@ -344,7 +346,7 @@ $(BUILD)/5_3_top_clock.odb: $(BUILD)/5_3_top_clock.hash
 top_eco: $(BUILD)/5_3_top_eco.odb
 
 $(BUILD)/5_3_top_eco.hash: $(BUILD)/5_3_top_clock.odb FORCE
-	$(call stamp,$@,,$(BUILD)/5_3_top_clock.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_eco.tcl flow/scripts/route_repair.tcl flow/scripts/route_access.tcl flow/scripts/extract.tcl)
+	$(call stamp,$@,,$(BUILD)/5_3_top_clock.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_eco.tcl flow/scripts/clock_balance.tcl flow/scripts/tile_insertion.tcl flow/scripts/route_repair.tcl flow/scripts/route_access.tcl flow/scripts/extract.tcl)
 
 $(BUILD)/5_3_top_eco.odb: $(BUILD)/5_3_top_eco.hash
 	INPUT_DB=$(BUILD)/5_3_top_clock.odb OUTPUT_DB=$@ \

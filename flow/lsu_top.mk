@@ -9,6 +9,10 @@ SDC_FLOW := constraints/lsu_top_flow.sdc
 # sourced by every mode's constraints
 LEVEL_COMMON := constraints/lsu_top_common.sdc
 
+# threads of every layout stage, leaving three cores for the tile's sign-off
+# and simulations beside the top's route
+LEVEL_LAYOUT_THREADS := 12
+
 # tile views for the floorplan and placement
 export TILE_ABSTRACT := build/lsu_tile/abstract
 TILE_VIEWS := $(TILE_ABSTRACT)/lsu_tile.lef $(TILE_ABSTRACT)/lsu_tile_ss.lib $(TILE_ABSTRACT)/lsu_tile_ff.lib \

@@ -3,6 +3,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_repair.tcl
 source [file dirname [info script]]/route_access.tcl
 source [file dirname [info script]]/tile_insertion.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 set abstract [expr {[info exists ::env(TILE_ABSTRACT)] ? $::env(TILE_ABSTRACT) : "build/lsu_tile/abstract"}]
 foreach corner $corners {
@@ -18,48 +19,15 @@ set_global_routing_layer_adjustment M7 0.1
 # The tree stage balances the tiles on placement's estimate of the clock
 # wires, and the route then moves each tile's pin by 15 to 27 ps (rebuild of
 # 6af1e3c). Here each tile's registers are set against the top's mean on the
-# extracted route in two steps, each routed and extracted again. The first
-# puts a buffer at the clock pin of every tile early by more than 10 ps
-# (BUFx4 adds 31 to 33 ps at SS there). The second sizes the
-# cell that drives each tile's pin alone: every size is timed on the
-# extracted wires, which a new size leaves in place, and the one nearest the
-# mean is kept.
+# extracted route in two steps. The first, in this stage, puts a buffer at
+# the clock pin of every tile early by more than 10 ps (BUFx4 adds 31 to 33
+# ps at SS there), and routes and extracts again. The second sizes the cell
+# that drives each tile's pin alone (clock_balance.tcl). It runs in the first
+# round of the routed ECO, on that round's extraction, so that its new sizes
+# share the ECO's route: each call of the router on the routed top costs two
+# passes over the whole die.
 set coarse_window 10
-set fine_window 3
 set delay_cell BUFx4_ASAP7_75t_R
-set driver_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
-
-# {offset arrival slew} of every tile pin at one corner: pin arrival plus the
-# tile's insertion at the pin's slew, less the mean of the top's registers
-proc tile_offsets {corner} {
-  sta::worst_slack_cmd max
-  set mean [mean_clock_arrival core_clk $corner]
-  set offsets {}
-  foreach tile_pin [get_pins u_tile_*/core_clk] {
-    set arrivals [::clock_arrival::at_vertex [lindex [$tile_pin vertices] 0] rise]
-    if {![dict exists $arrivals core_clk $corner]} {
-      fail "no core_clk arrival at $corner on [get_full_name $tile_pin]"
-    }
-    set arrival [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
-    set slew [tile_pin_slew_ps $tile_pin $corner]
-    dict set offsets [get_full_name $tile_pin] \
-      [list [expr {$arrival + [tile_insertion_ps $corner $slew] - $mean}] $arrival $slew]
-  }
-  return $offsets
-}
-
-proc report_offsets {report title} {
-  global corners
-  puts $report $title
-  foreach corner $corners {
-    dict for {pin figures} [tile_offsets $corner] {
-      lassign $figures offset arrival slew
-      puts $report [format "  %s %-18s pin %7.1f ps, slew %5.1f ps, off the mean %+6.1f ps" \
-        $corner $pin $arrival $slew $offset]
-    }
-  }
-  flush $report
-}
 
 # Cells by name: master, location and orientation
 proc cell_states {} {
@@ -125,21 +93,6 @@ proc place_and_route {before step} {
   report_offsets $report "step $step"
 }
 
-# The cell that drives a tile's clock pin, where it drives nothing else
-proc sole_driver {tile_pin} {
-  set net [get_nets -of_objects [get_pins $tile_pin]]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $loads] != 1 || [llength $drivers] != 1} {
-    return ""
-  }
-  set cell [get_cells -of_objects [lindex $drivers 0]]
-  if {![string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
-    return ""
-  }
-  return [get_full_name $cell]
-}
-
 set block [ord::get_db_block]
 set report [open $build/reports/5_3_top_clock.txt w]
 extracted_from $::env(INPUT_DB) $build/5_3_top_clock_step0.spef
@@ -171,55 +124,6 @@ if {[llength $early]} {
   }
   place_and_route $before 1
   set written 1
-}
-
-# Step 2: each pin's own driver sized to land nearest the mean
-set before [cell_states]
-global_route -start_incremental
-set resized 0
-dict for {pin figures} [tile_offsets ss] {
-  if {abs([lindex $figures 0]) <= $fine_window} continue
-  set driver [sole_driver $pin]
-  if {$driver eq ""} {
-    puts $report [format "  step 2: %s %+.1f ps, its driver drives other pins, left" $pin [lindex $figures 0]]
-    continue
-  }
-  set original [get_property [get_lib_cells -of_objects [get_cells $driver]] name]
-  set best $original
-  set best_offset [lindex $figures 0]
-  foreach size $driver_sizes {
-    replace_cell [get_cells $driver] ${size}_ASAP7_75t_R
-    # a size whose edge lies outside the tile's tables is not judged
-    sta::worst_slack_cmd max
-    set inside 1
-    foreach corner $corners {
-      lassign [tile_insertion_slews $corner] first last
-      set slew [tile_pin_slew_ps [get_pins $pin] $corner]
-      if {$slew < $first || $slew > $last} {
-        set inside 0
-      }
-    }
-    if {!$inside} continue
-    set offset [lindex [dict get [tile_offsets ss] $pin] 0]
-    if {abs($offset) < abs($best_offset)} {
-      set best ${size}_ASAP7_75t_R
-      set best_offset $offset
-    }
-  }
-  replace_cell [get_cells $driver] $best
-  if {$best ne $original} {
-    incr resized
-    puts $report [format "  step 2: %s %s from %s to %s, %+.1f to %+.1f ps on the step's wires" \
-      $pin $driver $original $best [lindex $figures 0] $best_offset]
-  } else {
-    puts $report [format "  step 2: %s %+.1f ps, no size of %s comes nearer" $pin [lindex $figures 0] $driver]
-  }
-}
-if {$resized} {
-  place_and_route $before 2
-  set written 1
-} else {
-  global_route -end_incremental
 }
 
 puts $report "wns_ps          [sta::format_time [sta::worst_slack_cmd max] 1]"

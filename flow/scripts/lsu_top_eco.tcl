@@ -15,7 +15,9 @@
 # New nets have no parasitics until the next extraction, so repair_design
 # sizes their buffers as if they had no wire: in run lsu_top_restitch_c one
 # such net came out of the first round 4% over the slew limit, which the
-# next round mends. A database that meets the margins is copied unchanged.
+# next round mends. The first round also sizes the drivers of the tiles'
+# clock pins (clock_balance.tcl). A database that meets the margins and needs
+# no such size is copied unchanged.
 # When the margins are not met after the last round, the stage keeps the
 # database of the round that was best as measured: fewest pins over their
 # limit, then the larger of the setup and hold shortfalls the smaller. The
@@ -23,6 +25,8 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_repair.tcl
 source [file dirname [info script]]/route_access.tcl
+source [file dirname [info script]]/tile_insertion.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 set abstract [expr {[info exists ::env(TILE_ABSTRACT)] ? $::env(TILE_ABSTRACT) : "build/lsu_tile/abstract"}]
 foreach corner $corners {
@@ -109,14 +113,6 @@ for {set round 0} {1} {incr round} {
   flush $report
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_hold_$round.txt
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/5_3_top_eco_setup_$round.txt
-  if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && ![llength $near]} {
-    puts $report "margins met"
-    break
-  }
-  if {$round == $max_rounds} {
-    puts $report "margins not met after $max_rounds rounds"
-    break
-  }
 
   # Cells before the repair, by name: master and location
   set before [dict create]
@@ -124,6 +120,26 @@ for {set round 0} {1} {incr round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   global_route -start_incremental
+
+  # The first round also sizes the drivers of the tiles' clock pins, and
+  # routes them with its repairs.
+  set tile_clock_resized 0
+  if {$round == 0} {
+    report_offsets $report "tile clock pins"
+    set tile_clock_resized [size_tile_drivers $report]
+  }
+  if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && ![llength $near]
+      && !$tile_clock_resized} {
+    global_route -end_incremental
+    puts $report "margins met"
+    break
+  }
+  if {$round == $max_rounds} {
+    global_route -end_incremental
+    puts $report "margins not met after $max_rounds rounds"
+    break
+  }
+
   repair_design -slew_margin 10 -cap_margin 10
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use [get_lib_cells $kit_dont_use]
