@@ -488,11 +488,21 @@ bit. The handshake is idle when ``stat_req`` equals the station's synchronized
      - the station's synchronizer stages see the new ``stat_ack``
    * - A3
      - ring
-     - the station copies ``stat_issued``, ``stat_merged`` and ``stat_error``
-       into its snapshot and done reads 1
+     - the station samples ``stat_issued``, ``stat_merged`` and ``stat_error``
+   * - A4
+     - ring
+     - the station registers whether the 65 bits still equal the sample
+   * - A5
+     - ring
+     - if they did, the station copies the sample into its snapshot and done
+       reads 1. If not, it samples again and decides two edges later
 
 The snapshot holds until the next fetch closes, so the two halves of a counter
-always come from one snapshot. A fetch takes about 6 ``ring_clk`` cycles.
+always come from one snapshot. A fetch takes about 8 ``ring_clk`` cycles.
+The 65 bits cross without a synchronizer. Between A2 and A3 a tile reset can
+clear them, or the output clamp can close on them, one bit after another. The
+second look at A4 catches such a change, so the snapshot holds either one set
+of the tile's counts or zeros, with the error flag from the same set.
 Outside reset the tile answers whenever its synchronized ``stat_req`` differs
 from ``stat_ack``. In reset ``stat_ack`` and the ``stat_*`` outputs are 0.
 

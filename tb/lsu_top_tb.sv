@@ -1930,6 +1930,7 @@ module lsu_top_tb;
   task automatic test_reset_sweep();
     int start_offset[3][3];
     int region_fetch_cycles;
+    int counter_fetch_edges;
     int counter_fetch_cycles;
 
     // Every set of the three resets from random traffic. A set of two or
@@ -2037,13 +2038,16 @@ module lsu_top_tb;
     wait_cycles(REGION_SETTLE_CYCLES);
 
     // Counter fetch. F0 is the ring edge at which the station takes the
-    // FETCH write, and the handshake closes at F0 + 4 ring edges. A core
-    // reset starts in each core cycle from F0 to past that close, and a ring
-    // reset in each ring cycle from F0 - 1 to F0 + 5.
-    counter_fetch_cycles = int'($ceil(4.0 * ring_period_ns / core_period_ns));
+    // FETCH write. stat_req changes at F1 and the tile answers within three
+    // core edges, so A1 is F2 and the station copies its checked sample at
+    // A5, F0 + 6 ring edges. A core reset starts in each core cycle from F0
+    // to past that close, and a ring reset in each ring cycle from F0 - 1 to
+    // F0 + 7.
+    counter_fetch_edges = 6;
+    counter_fetch_cycles = int'($ceil(counter_fetch_edges * ring_period_ns / core_period_ns));
     for (int kind = RESET_CORE; kind <= RESET_RING; kind++) begin
       int last;
-      last = (kind == RESET_RING) ? 6 : counter_fetch_cycles + 2;
+      last = (kind == RESET_RING) ? counter_fetch_edges + 2 : counter_fetch_cycles + 2;
       for (int offset = 0; offset <= last; offset++) begin
         int tile;
         longint id;

@@ -1,7 +1,9 @@
 // Ring station of one tile, on ring_clk. It holds the tile's four region
 // registers and sends them with a cfg_load toggle, and it fetches the tile's
-// counters into a snapshot with the stat_req and stat_ack toggles. While the
-// tiles are off, a fetch closes at once with a zero snapshot.
+// counters into a snapshot with the stat_req and stat_ack toggles. Once the
+// handshake closes we sample the 65 counter bits and copy them only when the
+// next cycle's bits agree with the sample. While the tiles are off, a fetch
+// closes at once with a zero snapshot.
 module lsu_ring_station #(
   parameter logic [3:0] STATION = 4'd1
 ) (
@@ -33,6 +35,9 @@ module lsu_ring_station #(
   logic [31:0]     issued_q;
   logic [31:0]     merged_q;
   logic            error_q;
+  logic [64:0]     sample_q;
+  logic            agree_q;
+  logic [1:0]      check_q;
 
   logic            cfg_req_sync;
   logic            stat_ack_sync;
@@ -43,6 +48,9 @@ module lsu_ring_station #(
   logic            region_write;
   logic            fetch_write;
   logic            idle;
+  logic            answered;
+  logic [64:0]     counts;
+  logic            take_sample;
   logic [15:0]     read_data;
 
   // flit fields
@@ -95,23 +103,68 @@ module lsu_ring_station #(
   end
 
   // counter fetch
+  localparam logic [1:0] CHECK_NONE = 2'd0;
+  localparam logic [1:0] CHECK_COMPARE = 2'd1;
+  localparam logic [1:0] CHECK_DECIDE = 2'd2;
+
   assign idle = (stat_req_q == stat_ack_sync);
+  assign answered = idle && requested_q;
+  assign counts = {stat_error, stat_merged, stat_issued};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_open_q <= 1'b0;
       requested_q <= 1'b0;
       stat_req_q <= 1'b0;
+      check_q <= CHECK_NONE;
     end else if (fetch_write) begin
       fetch_open_q <= 1'b1;
       requested_q <= 1'b0;
+      check_q <= CHECK_NONE;
     end else if (fetch_open_q) begin
-      if (tiles_off || (idle && requested_q)) begin
+      if (tiles_off) begin
         fetch_open_q <= 1'b0;
-      end else if (idle) begin
-        stat_req_q <= !stat_req_q;
-        requested_q <= 1'b1;
+        check_q <= CHECK_NONE;
+      end else begin
+        case (check_q)
+          CHECK_NONE: begin
+            if (answered) begin
+              check_q <= CHECK_COMPARE;
+            end else if (idle) begin
+              stat_req_q <= !stat_req_q;
+              requested_q <= 1'b1;
+            end
+          end
+          CHECK_COMPARE: begin
+            check_q <= CHECK_DECIDE;
+          end
+          default: begin
+            if (agree_q) begin
+              fetch_open_q <= 1'b0;
+              check_q <= CHECK_NONE;
+            end else begin
+              check_q <= CHECK_COMPARE;
+            end
+          end
+        endcase
       end
+    end
+  end
+
+  // The counter bits cross from core_clk unsynchronized. A reset of the tile
+  // or a closing clamp can change them one by one between the handshake and
+  // the copy, so we keep a sample only when the bits one cycle later still
+  // match it, and sample again otherwise. The match is registered before it
+  // enables the copy.
+  assign take_sample = fetch_open_q && !fetch_write && !tiles_off &&
+                       (((check_q == CHECK_NONE) && answered) || ((check_q == CHECK_DECIDE) && !agree_q));
+
+  always_ff @(posedge clk) begin
+    if (take_sample) begin
+      sample_q <= counts;
+    end
+    if (check_q == CHECK_COMPARE) begin
+      agree_q <= (counts == sample_q);
     end
   end
 
@@ -125,10 +178,8 @@ module lsu_ring_station #(
         issued_q <= '0;
         merged_q <= '0;
         error_q <= 1'b0;
-      end else if (idle && requested_q) begin
-        issued_q <= stat_issued;
-        merged_q <= stat_merged;
-        error_q <= stat_error;
+      end else if ((check_q == CHECK_DECIDE) && agree_q) begin
+        {error_q, merged_q, issued_q} <= sample_q;
       end
     end
   end
