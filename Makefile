@@ -720,3 +720,6 @@ include scripts/sim/sim.mk
 
 # two builds of one level compared stage by stage
 -include scripts/repeat/repeat.mk
+
+# counter fetch with skewed station inputs, which the sign-off bench leaves out
+-include scripts/fetch_skew/fetch_skew.mk

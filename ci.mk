@@ -1,6 +1,7 @@
 # Continuous integration. `make ci` is the project's test command: the function
-# checks of both levels run beside the tile's flow through placement, then the
-# early constraint checks of both levels and the tile's floorplan check.
+# checks of both levels and the fetch_skew test run beside the tile's flow
+# through placement, then the early constraint checks of both levels and the
+# tile's floorplan check.
 CI_OUT := build/ci
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
@@ -9,7 +10,7 @@ SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 # Every step leaves PASS or FAIL in CI_OUT/NAME.result, and the last line of
 # make ci counts those records. The groups are made with -k and their errors
 # ignored, so that a failed step does not keep the independent ones from running.
-CI_STEPS := tile-function top-function tile-flow top-synth tile-early top-early floorplan
+CI_STEPS := tile-function top-function fetch-skew tile-flow top-synth tile-early top-early floorplan
 
 ci:
 	rm -rf $(CI_OUT)
@@ -42,11 +43,13 @@ endef
 
 CI_STEP_tile-function = signoff run signoff/lsu_tile.toml --only $(SIGNOFF_FUNCTION) -j 3 --out $(CI_OUT)/tile_function
 CI_STEP_top-function = signoff run signoff/lsu_top.toml --only $(SIGNOFF_FUNCTION) -j 4 --out $(CI_OUT)/top_function
+CI_STEP_fetch-skew = $(MAKE) --no-print-directory fetch-skew
 
 ci-function:
 	$(call ci_step,tile-function)
 	$(call ci_step,top-function)
-	$(call ci_verdict,tile-function top-function)
+	$(call ci_step,fetch-skew)
+	$(call ci_verdict,tile-function top-function fetch-skew)
 
 # The stages of one level share their files, so they are made one at a time.
 CI_STEP_tile-flow = $(MAKE) -j1 tile-abstract THREADS=6
@@ -96,7 +99,7 @@ ci-floorplan-checks:
 # Result line. A step without a record, or with one that does not read PASS
 # or FAIL, counts as failed. tests/cases/ci_one_failed holds the records of a
 # run in which only top-early failed, so make ci-count with CI_OUT set to that
-# folder must print "ci: 6 passed, 1 failed" and fail.
+# folder must print "ci: 7 passed, 1 failed" and fail.
 ci-count:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

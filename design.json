@@ -50,8 +50,7 @@
       "+test=reset_sweep +seed=1",
       "+test=review +seed=1",
       "+test=ring +seed=1",
-      "+test=counters +seed=1",
-      "+test=fetch_skew +seed=1"
+      "+test=counters +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
