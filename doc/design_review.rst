@@ -556,12 +556,11 @@ both levels, and each is shown by the failing case given.
        so ``make signoff`` outlasts a working session and no release run of
        1.1 has reached a final top.
      - high
-     - None yet. Probes on the detailed route of be3ebf3 showed that the
-       time is neither the nets taken up after a stop (43 in place of 344)
-       nor the clock rule on the changed clock nets. The means left are
-       fewer calls of the router (the clock stage's sizing folded into the
-       ECO's first round, or one route for the clock stage) or more
-       threads for the top's stages.
+     - Probes on the detailed route of be3ebf3 showed that the time is
+       neither the nets taken up after a stop (43 in place of 344) nor the
+       clock rule on the changed clock nets. The clock stage's sizing step
+       now runs in the ECO's first round and shares its route, and the
+       top's layout stages run at 12 threads (commit 6ad8587).
      - the third release run at be3ebf3: the clock stage's first step, 55
        minutes, and the two probes on its detailed-route database
    * - 50
@@ -575,3 +574,20 @@ both levels, and each is shown by the failing case given.
        was not traced.
      - a probe of the router on the detailed route of be3ebf3 with no net
        taken up, and one taking up the stopping net alone
+   * - 51
+     - A counter fetch copies the 65 counter bits from ``core_clk`` at the
+       first ``ring_clk`` edge after the synchronized ``stat_ack`` shows the
+       toggle. A ``core_rst_n`` or ``tile_iso`` that sets the isolation
+       register, or a ``tile_rst_n`` that clears the tile's snapshot, just
+       before that edge changes the bits one after another, so the
+       snapshot can mix counts and zeros, or go metastable. The top's
+       crossing entries had called the bits held and the isolation
+       register changed only in the power-down sequence.
+     - high
+     - The station samples the bits, registers whether they still match
+       one cycle later, and copies the sample only then, else samples
+       again (commit c34d226). The crossing entries give that reason.
+     - ``make fetch-skew``: the top bench's ``test=fetch_skew`` clears the
+       station's inputs in two groups 3 to 8 ns apart around the copy
+       edges, and fails on the station before the change; top bench
+       ``test=reset_sweep`` with resets up to the new close
