@@ -44,8 +44,11 @@ set track_step 0.192
 set west_margin [expr {round(4.0 / $track_step) * $track_step}]
 # The end margins carry tile 7's north pins, and tile 0's south pins, to the
 # strip beside the top's own ring and scan pins. At 6 um the north margin
-# overflowed on M2 and M4 beside the strip.
+# overflowed on M2 and M4 beside the strip. At 8 um it overflowed at tile 7's
+# north-east corner once each ring station took two samples of the counters
+# (29 gcells over on M2 to M6), so the north margin is 10 um.
 set end_margin [expr {round(8.0 / $track_step) * $track_step}]
+set north_margin [expr {round(10.0 / $track_step) * $track_step}]
 set tile_pitch [expr {ceil(($tile_height + 6.0) / $track_step - 1e-6) * $track_step}]
 set channel [expr {$tile_pitch - $tile_height}]
 # The strip's width is set by the wires that pass its middle. A global route
@@ -57,7 +60,7 @@ set channel [expr {$tile_pitch - $tile_height}]
 set strip 34.0
 set tile_east [expr {$west_margin + $tile_width}]
 set die_width [expr {$tile_east + $strip}]
-set die_height [expr {2 * $end_margin + 7 * $tile_pitch + $tile_height}]
+set die_height [expr {$end_margin + 7 * $tile_pitch + $tile_height + $north_margin}]
 puts [format "outline %.3f x %.3f um, tile %.3f x %.3f um, channel %.3f um" \
   $die_width $die_height $tile_width $tile_height $channel]
 

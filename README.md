@@ -13,8 +13,9 @@ register ring on its own clock, all on the always-on rail `VDD`.
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan and of the implementation in
 `doc/design_review.rst`, and the hand-off in `doc/integration.rst`. The RTL
-is frozen as of commit 2ee1451. Layout pictures and run records are in
-`runs/`.
+last changed at commit c34d226, where each ring station copies a tile's
+counters only when two samples a `ring_clk` cycle apart agree. Layout
+pictures and run records are in `runs/`.
 
 ## Status
 
@@ -113,17 +114,19 @@ installing what it needs. It last passed in a fresh clone with an empty HOME and
 passed, 0 failed" in 15 minutes beside the tile's flow. Later commits
 change documents only.
 
-Every layout stage of both levels runs at 8 threads (`LAYOUT_THREADS` in
-the Makefile), whatever `THREADS` gives; `THREADS` sets the sign-off runs
-and the simulations. A build is meant to give the same database at every
-stage on any machine, and the detailed route and the ECO rounds are not
-known to do so at another thread count. Eight is the count at which the
-tile of record was built, and it leaves room on a 15-core machine for the
-sign-off run that goes beside the top's layout in `make signoff`.
+Every layout stage runs at a fixed thread count, whatever `THREADS` gives:
+8 for the tile (`LAYOUT_THREADS` in the Makefile) and 12 for the top
+(`LEVEL_LAYOUT_THREADS` in `flow/lsu_top.mk`, from commit 6ad8587).
+`THREADS` sets the sign-off runs and the simulations. A build is meant to
+give the same database at every stage on any machine, and the detailed
+route and the ECO rounds are not known to do so at another thread count.
+Eight is the count at which the tile of record was built. The top runs at
+12 because each call of the router on its routed die took most of an hour
+at 8.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, mutants and coverage of both levels by `signoff`, the tile through placement with its abstract, the top's synthesis, early constraint checks of both levels, and the floorplan check with its fault |
+| `make ci` | the test command: design, bench, mutants and coverage of both levels by `signoff`, `make fetch-skew`, the tile through placement with its abstract, the top's synthesis, early constraint checks of both levels, and the floorplan check with its fault |
 | `make tile-final`, `make tile-abstract ABSTRACT_SOURCE=6_final` | the tile to GDS (with the threshold-flavor ECO after its route) and its LEF and Liberty for SS, TT and FF |
 | `make top-top_final TOP_BUILD=build/lsu_top` | the top through routing, the timing ECO in rounds on the extracted route, the threshold-flavor ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the constraints of every mode and the UPF of each level, from its final database, in `build/handoff/lsu_tile` and `build/handoff/lsu_top`, with the IR maps of its rails, the power-down simulation log (top), read-back checks of every view and a manifest; `make handoff-selftest` shows each check failing on a broken view, and `make handoff-repeat` writes the netlist and SS abstract twice and compares them |
@@ -134,6 +137,7 @@ sign-off run that goes beside the top's layout in `make signoff`.
 | `make scan-enable-timing` | `scan_en` from its port to every SE pin of the tile alone and of the flat top, in `build/scan_enable`: delay, slack against the 10 ns shift period and slew at SS, hold at SS and FF; `make scan-enable-timing-fault` shows it failing on broken inputs |
 | `make check-targets` | the specification's targets that `signoff` does not measure; `make check-targets-fault` shows it failing |
 | `make repeat-compare REPEAT_FIRST=A REPEAT_SECOND=B` | every stage of two builds of one level compared: instances, nets, wire length, the stage's setup, hold and routing violations, and a checksum of the DEF written from each database; `make repeat-compare-fault` shows it failing on a build with one stage swapped |
+| `make fetch-skew` | the top bench's `test=fetch_skew`, which clears the ring stations' counter inputs in two groups around the copy edge, on the RTL and on the station without its second sample (`tests/cases/fetch_skew`); it must pass on the first and fail on the second. It forces signals inside the top, which the sign-off bench does not allow, so it runs here and in `make ci` |
 | `make tile-insertion-fault` | the top clock stage's lookup of the tile's insertion delay, shown failing on a missing, stale, unordered or exceeded table |
 | `make -C model` | the two Murphi models |
 
