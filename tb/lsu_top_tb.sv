@@ -2233,6 +2233,114 @@ module lsu_top_tb;
     check_all_counters();
   endtask
 
+  // Reads around the close of a counter fetch, on every tile. The FETCH write
+  // and nine reads go out back to back, so the station handles the read sent
+  // k flits after the write at F0 + k. With settled counts A1 is F2 and the
+  // copy is at A5 (F0 + 6). A read handled at that edge still returns the
+  // previous snapshot with done 0, and reads from F0 + 7 on return the new
+  // counts with done 1. Each round reads STATUS, ISSUED_LO or MERGED_LO at
+  // F0 + 6, after new requests and joins on every tile.
+  localparam int CLOSE_EDGE = 6;
+  localparam int CLOSE_READS = 9;
+
+  function automatic logic [15:0] expected_register(int tile, int register, bit done);
+    logic [31:0] issued;
+    logic [31:0] merged;
+    issued = 32'(tile_model[tile].expected_issued());
+    merged = 32'(tile_model[tile].expected_merged());
+    case (register)
+      4: return {13'h0, tile_model[tile].expected_error(), 1'b0, done};
+      5: return issued[15:0];
+      6: return issued[31:16];
+      7: return merged[15:0];
+      default: return merged[31:16];
+    endcase
+  endfunction
+
+  task automatic check_close_reads();
+    int registers[3][CLOSE_READS];
+    string names[5];
+    int saved_merge_percent;
+    int saved_pool_size;
+    registers = '{'{4, 5, 6, 7, 8, 4, 4, 5, 7}, '{4, 6, 7, 8, 4, 5, 4, 7, 5}, '{4, 8, 5, 6, 4, 7, 4, 5, 7}};
+    names = '{"STATUS", "ISSUED_LO", "ISSUED_HI", "MERGED_LO", "MERGED_HI"};
+
+    // Both tokens of a lane go to one doubleword and the bank answers late,
+    // so the second joins the first on every lane.
+    saved_merge_percent = merge_percent;
+    saved_pool_size = pool_size;
+    merge_percent = 100;
+    pool_size = 1;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_bank_delay[tile] = GROUP_BANK_DELAY;
+    end
+    for (int round = 0; round < 3; round++) begin
+      logic [15:0] held[TILES][4:8];
+      logic [15:0] fresh[TILES][4:8];
+      longint ids[TILES][CLOSE_READS + 1];
+      longint edge_of[TILES][CLOSE_READS + 1];
+      bit changed;
+
+      // previous snapshot, then new requests and joins on every tile
+      for (int tile = 0; tile < TILES; tile++) begin
+        for (int register = 4; register <= 8; register++) begin
+          held[tile][register] = expected_register(tile, register, 1'b0);
+        end
+      end
+      burst();
+      changed = 1'b1;
+      for (int tile = 0; tile < TILES; tile++) begin
+        for (int register = 4; register <= 8; register++) begin
+          fresh[tile][register] = expected_register(tile, register, 1'b1);
+        end
+        changed = changed && fresh[tile][5] != held[tile][5] && fresh[tile][7] != held[tile][7];
+      end
+      if (!changed) begin
+        fail("a burst left the request or join count of a tile unchanged");
+      end
+
+      // one fetch and its reads per tile
+      ring_idle();
+      for (int tile = 0; tile < TILES; tile++) begin
+        ids[tile][0] = ring_post(1'b1, tile + 1, 4, 16'h1);
+        for (int index = 1; index <= CLOSE_READS; index++) begin
+          ids[tile][index] = ring_post(1'b0, tile + 1, registers[round][index - 1], 16'h0);
+        end
+      end
+      while (!ring_sent_cycle.exists(ids[TILES - 1][CLOSE_READS])) begin
+        @(ring_tick);
+      end
+      for (int tile = 0; tile < TILES; tile++) begin
+        for (int index = 1; index <= CLOSE_READS; index++) begin
+          edge_of[tile][index] = ring_sent_cycle[ids[tile][index]] - ring_sent_cycle[ids[tile][0]];
+        end
+      end
+
+      for (int tile = 0; tile < TILES; tile++) begin
+        logic [31:0] flit;
+        bit lost;
+        ring_collect(ids[tile][0], flit, lost);
+        for (int index = 1; index <= CLOSE_READS; index++) begin
+          int register;
+          logic [15:0] expected;
+          register = registers[round][index - 1];
+          expected = edge_of[tile][index] <= CLOSE_EDGE ? held[tile][register] : fresh[tile][register];
+          ring_collect(ids[tile][index], flit, lost);
+          if (flit[15:0] !== expected) begin
+            fail($sformatf("tile %0d %s read at F0 + %0d gave %04h, expected %04h %s the close at F0 + %0d", tile,
+                           names[register - 4], edge_of[tile][index], flit[15:0], expected,
+                           edge_of[tile][index] <= CLOSE_EDGE ? "up to" : "after", CLOSE_EDGE));
+          end
+        end
+      end
+    end
+    merge_percent = saved_merge_percent;
+    pool_size = saved_pool_size;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_bank_delay[tile] = 0;
+    end
+  endtask
+
   task automatic test_ring();
     logic [15:0] value;
     logic [31:0] flit;
@@ -2355,6 +2463,7 @@ module lsu_top_tb;
     pulse_tile_reset();
     wait_cycles(200);
     check_all_counters();
+    check_close_reads();
   endtask
 
   // Counters past bit 19. The issuing tiles stream misses, each on a bank of
