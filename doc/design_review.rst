@@ -591,3 +591,14 @@ both levels, and each is shown by the failing case given.
        station's inputs in two groups 3 to 8 ns apart around the copy
        edges, and fails on the station before the change; top bench
        ``test=reset_sweep`` with resets up to the new close
+   * - 52
+     - The tile's LEF abstract gives its pins' M4 shapes shorter than the
+       tile's GDS draws them: at ``out_data[114]`` of tile 0 a patch ends
+       26 nm beyond the abstract's shape, and the top's router put a via of
+       ``tile_out_ready[3]`` 24 nm from it, under the 40 nm of rule M4.S.2.
+     - high
+     - None yet. The abstract must carry the tile's patches near its pins,
+       and the top must be built again on it.
+     - the top's sign-off of run lsu_top_fetch_sample_b: drc failed with two
+       markers at that spot in the 191 windows that the deck ran
+

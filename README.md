@@ -8,7 +8,7 @@ in a 16-entry miss table, and return the loaded values in token order. The top,
 `lsu_top`, holds the crossbar to four cache bank ports, the isolation clamps and a
 register ring on its own clock, all on the always-on rail `VDD`.
 
-![lsu_top by function, 161.7 x 553.7 um: the tiles in a column, the channels between them, and the always-on strip to the east with the crossbar (blue), the ring (green) and the clamps (red); run lsu_top_closure_c, commit d7343a0](runs/lsu_top_map.png)
+![lsu_top by function, 161.7 x 555.7 um: the tiles in a column, the channels between them, and the always-on strip to the east with the crossbar (blue), the ring (green) and the clamps (red); run lsu_top_fetch_sample_b, layout inputs of commit a75db60](runs/lsu_top_map.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan and of the implementation in
@@ -19,46 +19,32 @@ pictures and run records are in `runs/`.
 
 ## Status
 
-Both levels are signed off. `make signoff` in a fresh clone at 0dbccc7,
-with an empty `build/`, passed all 18 steps: both levels to GDS with their
-hand-off views, SIGNOFF PASS on each level, flat timing in every mode at SS
-and FF, the clock report, the power-down, four-state reset and scan-shift
-simulations on the hand-off netlists, the UPF check, the scan-enable timing
-and the targets (`runs/release_1_0.rst`). The tile rebuilt to its record,
-run lsu_tile_restitch_b. The top was routed afresh in that run.
+The current design is not signed off. The RTL of c34d226, where each ring
+station copies a tile's counters only after two samples agree, was built
+from an empty `build/` on this machine on 26 December 2026 with the top's
+layout inputs of a75db60 (runs lsu_top_fetch_sample_a and _b,
+`runs/lsu_top_fetch_sample.rst`):
 
-That result has not been repeated. `make signoff THREADS=12` in a fresh
-clone of 6af1e3c on another machine ended "signoff: 17 passed, 1 failed":
-both levels signed off (the top at +16.3 / +6.4 ps, port skew 36.4 ps at SS),
-and the clock report failed with tile 4 at -30.2 ps from the top's mean at
-SS, against 30 ps. The top's placement took its tiles in an order that
-depended on memory addresses (fixed in 8b34040), and the tiles are balanced
-on placement's estimate of the clock wires, which the route then moves by
-15 to 27 ps. Until a release shows a repeatable 18 of 18, the result above
-stands for that one run only (`runs/release_1_0.rst`, rebuild of 6af1e3c).
-With both orderings fixed, two top builds of one commit in clean folders at
-8 threads agreed at every stage through the detailed route
-(`runs/lsu_top_repeat.rst`).
+- The tile rebuilt equal in every stage's DEF to the tile of be3ebf3, and
+  `signoff run signoff/lsu_tile.toml` ended "SIGNOFF PASS lsu_tile: 28
+  passed".
+- The top reached its GDS in 3 h 12 min with three calls of the detailed
+  router. `signoff run signoff/lsu_top.toml --record` on it ended "SIGNOFF
+  FAIL lsu_top (not signed off): 28 passed; failed: drc": rule M4.S.2, two
+  markers at one spot on tile 0's east edge (see Open items). Every other
+  check passed, and `runs/signoff.csv` holds that run's figures.
+- `make flat-timing` passed every mode and corner, and `make
+  clock-report` put every tile within -9.8 to +4.9 ps of the top's mean at
+  SS.
+- `make ci` passed at 2efc2e6 in a fresh clone under `env -i` with an empty
+  HOME: "ci: 8 passed, 0 failed".
+- `make signoff`, the hand-off, the gate-level simulations, the
+  scan-enable timing and `make check-targets` were not run on this build.
 
-Release 1.1 is under way and not signed off (`runs/release_1_1.rst`). Its
-first release run, at 3be9028, rebuilt the tile equal, stage by stage, to
-its development build and signed it off, and stopped at the top's global
-route, one track short at the mouth of the channel between tiles 1 and 2.
-The second, begun at 2b356bf with the top's routes keeping a quarter of
-M2 to M6 for the detailed router, and its second top build agreed at every
-stage through the post-route clock stage, in the DEF written from each
-stage's database. The clock stage put every tile within -9.7 to +3.1 ps of
-the top's mean at SS in `make clock-report` on its database. The third, at
-be3ebf3 on a replaced machine, rebuilt the tile equal in every stage's DEF
-to the tiles built before the replacement, and the tile's `--release` run
-ended SIGNOFF PASS; `make ci` passed in a fresh clone of that commit. Its
-top equals the earlier builds in every stage's DEF through the clock stage
-(`runs/lsu_top_repeat_compare_be3ebf3.txt`), and no run has yet reached a
-final top of Release 1.1: on this machine the top's clock stage took 1 h 48
-min and the routed ECO takes an hour or more a round, since each call
-of the detailed router on the routed top makes two passes over the whole
-die of about 20 minutes each (`runs/release_1_1.rst`, "Where the top's
-time goes").
+Release 1.0 (0dbccc7) is the last design signed off, by `make signoff` in a
+fresh clone with an empty `build/` that passed all 18 steps
+(`runs/release_1_0.rst`); its station copies the counters in one step. The
+table below gives its figures, and the next one this build's.
 
 ## Targets against results
 
@@ -103,6 +89,27 @@ was written by `signoff run --record` on the release run's build.
 | Clock offset, tiles to top at SS | within 30 ps | -27.0 ps (tile 4) to -3.5 ps (tile 0); FF: -10.0 to +20.7 ps, reported only | release run: clock-report | 0dbccc7 |
 | scan_en settles in shift | within the 10 ns shift period, and after the last shift edge at every SE pin | 50,549 SE pins, worst 1,976.5 ps from the port, slew 106.0 ps at most; hold +74.0 ps (SS) and +61.6 ps (FF) in the flat top; tile alone with its 60 ps budget +27.4 ps (SS), +35.2 ps (FF) | release run: scan-enable-timing; hold: scan-enable-timing on the release build, top at bf5f674, tile with its budget | 0dbccc7 |
 
+### The build of 26 December 2026
+
+Figures of the current RTL, from the build in `runs/lsu_top_fetch_sample.rst`
+(run lsu_top_fetch_sample_b). "signoff" is `signoff run` of the level on
+that build at commit 2efc2e6, whose layout inputs are those of a75db60; the
+top's run failed its drc check and is not a sign-off.
+
+| Target | Specification | Result | Run | Commit |
+|---|---|---|---|---|
+| Core clock at SS, tile | 1.25 ns, setup and hold met | setup +22.9 ps (SS), hold +2.2 ps (SS, `scan_in[2]`), +9.4 ps at FF | signoff lsu_tile, PASS | 2efc2e6 |
+| Core clock at SS, top | 1.25 ns | setup +16.8 ps (SS), hold +6.0 ps (FF), every mode, on the tile's views | signoff lsu_top, FAIL on drc | 2efc2e6 |
+| Flat timing, both levels | every mode at SS and FF | setup at SS +22.9 ps inside a tile, +16.8 ps inside the top, +68.4 ps between the levels; hold at FF +13.3, +6.5 and +10.4 ps; every mode passes | make flat-timing | 2efc2e6 |
+| Top cells | about 16,000 | 20,890 synthesized (18,671 before the two-sample fetch), 31,954 in the final layout | signoff lsu_top | 2efc2e6 |
+| Top outline | tiles in one column, strip to the east | 161.692 x 555.654 um, strip 34 um, north margin 10 um | signoff lsu_top | 2efc2e6 |
+| Top IR drop share | 1.8% | 1.35% (VDD_TILE), 1.33% (VSS), 0.69% (VDD) | signoff lsu_top | 2efc2e6 |
+| Clock port skew, top | 62.5 ps at each corner | 28.9 ps | signoff lsu_top | 2efc2e6 |
+| Clock offset, tiles to top at SS | within 30 ps | -9.8 ps (tile 0) to +4.9 ps (tile 4); FF +7.3 to +24.8 ps, reported only | make clock-report | 2efc2e6 |
+| Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_top | 2efc2e6 |
+| Counter fetch with skewed inputs | counts or zeros, never a mix | passes on the RTL, fails on the station without its second sample | make fetch-skew (in make ci) | 2efc2e6 |
+| DRC of the top | kit deck clean | 2 markers of M4.S.2 at (127.27, 66.78) um in the 191 of 952 windows that the deck ran | signoff lsu_top | 2efc2e6 |
+
 ## Building
 
 Tools: Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog,
@@ -131,7 +138,7 @@ at 8.
 | `make top-top_final TOP_BUILD=build/lsu_top` | the top through routing, the timing ECO in rounds on the extracted route, the threshold-flavor ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the constraints of every mode and the UPF of each level, from its final database, in `build/handoff/lsu_tile` and `build/handoff/lsu_top`, with the IR maps of its rails, the power-down simulation log (top), read-back checks of every view and a manifest; `make handoff-selftest` shows each check failing on a broken view, and `make handoff-repeat` writes the netlist and SS abstract twice and compares them |
 | `signoff run signoff/lsu_tile.toml` | the tile's whole sign-off |
-| `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step; the steps that run make follow one another, and the two sign-off runs go beside them (outside CI; on this machine, at the Makefile's thread counts, the third release run of Release 1.1 was still in the top's routed ECO after five hours, see `runs/release_1_1.rst`) |
+| `make signoff` | both levels rebuilt to GDS with their hand-off, the whole sign-off of each and the project's own checks, with a PASS or FAIL line for every step; the steps that run make follow one another, and the two sign-off runs go beside them (outside CI; on this machine the tile takes about 52 minutes and the top, at 12 threads, 3 h 12 min from its floorplan to its GDS, see `runs/lsu_top_fetch_sample.rst`) |
 | `make powerdown-sim reset-x-sim scan-shift-sim sim-selftest upf-check` | the project's own gate-level checks, each seen to fail on a broken input |
 | `make flat-timing clock-report` | flat timing of both levels in every mode at SS and FF, and clock arrivals at every register; `make flat-timing-fault` shows both failing on broken inputs |
 | `make scan-enable-timing` | `scan_en` from its port to every SE pin of the tile alone and of the flat top, in `build/scan_enable`: delay, slack against the 10 ns shift period and slew at SS, hold at SS and FF; `make scan-enable-timing-fault` shows it failing on broken inputs |
@@ -159,8 +166,8 @@ are recorded in `runs/release_1_0.rst`.
 
 Release 1.1 is to make the top rebuild to its own sign-off and its tile
 offsets independent of the route. The flow has changed as follows since
-Release 1.0. No release run of it has passed yet, so every figure in the
-table above is still Release 1.0's.
+Release 1.0. Its first final top is the build of 26 December 2026, which is
+not signed off (Status); no release run of it has passed.
 
 - Layout stages run at a fixed 8 threads (8b34040).
 - The top's placement takes the isolation registers in order of name, and
@@ -190,45 +197,56 @@ table above is still Release 1.0's.
   and the hand-off's read-back check fails a view without them (ea55fd0).
 - `make scan-enable-timing` times hold at every SE pin at SS and FF, with
   a 60 ps minimum input delay at the tile (3aa11a8, 768f155).
+- The clock stage's second step, which sizes each tile pin's driver, runs
+  in the routed ECO's first round and shares its route, and the top's
+  layout stages run at 12 threads (6ad8587). The top so calls the router
+  three times in all where it called it four to six times.
+- The top's north margin is 10 um (a75db60).
 
 ## Open items
 
-- Release 1.1 has no passing release run. The first, at 3be9028, built
-  and signed off the tile and stopped at the top's global route ("signoff:
-  6 passed, 12 failed", `runs/release_1_1.rst`). The second and third
-  (2b356bf, be3ebf3) did not reach a final top within their sessions, whose
-  stops ended them. The figures in the table
-  above are Release 1.0's. A development top of the new flow on the Release
-  1.0 tile went through its ECO and final stage, and flat timing and the
-  clock report passed on it, every tile within -11.4 to +2.3 ps of the
-  top's mean at SS (`runs/lsu_flow_1_1.rst`, run lsu_top_repeat_c3).
-- Release 1.0's tiles were balanced at the tree stage only, on placement's
-  estimate, and came out -27.0 to -3.5 ps from the top's mean at SS, and
-  -30.2 ps (tile 4) in the rebuild of 6af1e3c. The post-route clock stage
-  that balances them on the extracted trees has not yet reached a signed-off
-  top. On the development top of the Release 1.0 tile, `make clock-report`
-  on the final netlists read -11.4 to +2.3 ps at SS
-  (`runs/lsu_flow_1_1.rst`); on the clock stage's database of Release
-  1.1's second top build it read -9.7 to +3.1 ps (`runs/release_1_1.rst`).
-  At FF the tiles lie 6.9 to 29.1 ps late there, reported only.
-- Each call of the detailed router on the routed top, for the clock
-  stage's two steps and for each round of the routed ECO, takes 45 to 60
-  minutes on this machine at 8 threads, whatever the number of nets it
-  routes: its first two iterations each pass over the whole die in about
-  20 minutes, most of it in three of the ten progress steps that the
-  router prints. Taking up
-  43 nets in place of 344, or taking the clock rule off the changed clock
-  nets, left that time as it was (`runs/release_1_1.rst`, "Where the top's
-  time goes"). The top's layout so takes about five hours or more from its
-  placement, and `make signoff` does not fit in one working session here. Fewer calls of the
-  router after the detailed route (the clock stage's sizing step folded
-  into the ECO's first round, or a clock stage that needs one route), or
-  more threads for the top's stages, are the means left; none is built yet.
-- Every later call of the router on the routed top stops at once on
-  u_tile_0/rsp_data[10] (DRT-1231), even with no net taken up (probe on the
-  detailed route of be3ebf3); with that one net taken up it stops next on
-  rsp_data[12]. The stop costs a start of the router, and the nets near the
-  pin are routed again each time (design review, row 47).
+- The top of the current RTL fails its sign-off's DRC on rule M4.S.2
+  (minimum horizontal M4 spacing, 40 nm), two markers at (127.27, 66.78) um
+  on tile 0's east edge. The top net `tile_out_ready[3]` lands a via
+  24 nm east of an M4 patch of the tile's pin `out_data[114]` that ends at
+  127.261 um in the tile's GDS, 26 nm beyond the pin's shape in the tile's
+  LEF abstract (127.235 um), so the top's router, which works from the
+  abstract, saw 50 nm. The abstract leaves out such patches. A fix of the
+  abstract moves the top's inputs and so needs a new top build; a wire
+  edit of the one net would leave the cause. No fix is built yet.
+- The deck ran on 191 of the die's 952 windows. A probe of the tile edges
+  alone (spacing of the drawn M4, M5 and M6 in bands along every tile's
+  east, west and north edges, outside the project) found more places under
+  40 nm where a top wire meets a tile: six on M4 at x 127.404 to 127.429 um,
+  where the tile's drawn wire ends short of the top's via on the pin, and
+  eight on M5 and seven on M6. The probe reads only the drawing datatype,
+  as the deck does, so the gaps over the tiles' pin shapes count; which of
+  them the deck's rules flag was not worked out.
+- `make signoff`, the hand-off views, the gate-level simulations, the
+  scan-enable timing and `make check-targets` have not run on the current
+  RTL. `runs/signoff.csv` holds the figures of the top's failing run, which
+  are those of the current build.
+- The routed ECO's round that meets its margins closes its incremental
+  global route with no report file, and OpenROAD then wrote a congestion
+  report to a file named 0x04 in the checkout's root. Giving that call a
+  report file changes an input of the ECO, so it waits for the next top
+  build.
+- When the ECO's first round sizes the tiles' clock drivers and later
+  rounds miss their margins, the stage may keep round 0's database, which
+  lacks those sizes. The build above met its margins in round 1.
+- `make fetch-skew` forces signals inside the top, so the sign-off's
+  gate-level and mutant runs do not run `test=fetch_skew`. It models the
+  bits falling to 0 within one `ring_clk` cycle, and with the counts it
+  reaches (up to about 0x160) bits 31:16 of the counters are never 1 there.
+- The top's layout now runs at 12 threads. A second top build at that
+  count has not been compared with this one, so the repeatability shown at
+  8 threads (`runs/lsu_top_repeat_compare_be3ebf3.txt`) is not shown at 12.
+- Every later call of the router on the routed top stops at once on a tile
+  pin without an access point (DRT-1231): on u_tile_0/rsp_data[10] in the
+  builds of be3ebf3, even with no net taken up, and on
+  u_tile_7/rsp_data[18] in both later calls of the build of 26 December.
+  The stop costs a start of the router, and the 344 nets near the pin are
+  routed again each time (design review, row 47).
 - The clock nets route together with the signal nets in the detailed
   route, not before them, since the router takes no set of nets to route
   first. They keep that route through the clock stage's and the ECO's
