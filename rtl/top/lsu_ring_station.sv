@@ -160,11 +160,16 @@ module lsu_ring_station #(
                        (((check_q == CHECK_NONE) && answered) || ((check_q == CHECK_DECIDE) && !agree_q));
 
   always_ff @(posedge clk) begin
-    if (take_sample) begin
-      sample_q <= counts;
-    end
-    if (check_q == CHECK_COMPARE) begin
-      agree_q <= (counts == sample_q);
+    if (!rst_n) begin
+      sample_q <= '0;
+      agree_q <= 1'b0;
+    end else begin
+      if (take_sample) begin
+        sample_q <= counts;
+      end
+      if (check_q == CHECK_COMPARE) begin
+        agree_q <= (counts == sample_q);
+      end
     end
   end
 
