@@ -601,4 +601,15 @@ both levels, and each is shown by the failing case given.
        and the top must be built again on it.
      - the top's sign-off of run lsu_top_fetch_sample_b: drc failed with two
        markers at that spot in the 191 windows that the deck ran
+   * - 53
+     - The counter sample (65 bits) and its match flag of each ring station
+       had no reset. They are loaded before they are read, but the
+       specification clears every ring register in one cycle, and the
+       four-state reset and power-down simulations of the hand-off
+       netlists found 528 ring register bits unknown after the reset.
+     - medium
+     - Both reset with ``ring_rst_n`` (commit a65489f). Not yet laid out.
+     - ``make reset-x-sim`` and ``make powerdown-sim`` in ``make signoff``
+       on the build of a75db60 (failing); the top bench and ``make
+       fetch-skew`` on the RTL of a65489f (passing)
 

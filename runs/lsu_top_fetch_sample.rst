@@ -167,6 +167,33 @@ hold at FF +13.3, +6.5 and +10.4 ps. ``make clock-report`` put the tiles at
 -9.8 (tile 0) to +4.9 ps (tile 4) from the top registers' mean at SS, and
 +7.3 to +24.8 ps at FF.
 
-Not run on this build: ``make signoff``, the hand-off views, the gate-level
-simulations, the scan-enable timing and ``make check-targets``, and a
-second top build at 12 threads to compare with this one.
+``make signoff`` on the same build, started at 500a8ea with the layout up
+to date, ended "signoff: 13 passed, 5 failed" in 49 minutes::
+
+    PASS  tile-final            0 min
+    PASS  tile-abstract         0 min
+    PASS  top-final             0 min
+    PASS  top-bumps             0 min
+    PASS  handoff-tile          0 min
+    PASS  handoff-top           5 min
+    PASS  signoff-lsu_tile      5 min
+    FAIL  signoff-lsu_top      37 min   29 passed; failed: drc (the same two markers)
+    PASS  scan-shift-sim        1 min
+    PASS  scan-shift-sim-top   15 min
+    FAIL  reset-x-sim           2 min   528 ring register bits unknown
+    FAIL  powerdown-sim         5 min   528 ring register bits unknown
+    PASS  upf-check             0 min
+    FAIL  handoff-extras        0 min   not run, because powerdown-sim failed
+    PASS  flat-timing          10 min
+    PASS  clock-report          2 min
+    PASS  scan-enable-timing    4 min
+    FAIL  check-targets         0 min   not run, because signoff-lsu_top failed
+
+The top's record check passed there against the figures that the run
+before wrote. The 528 unknown bits are the 65 sample bits and the match
+flag of each of the eight stations, which had no reset; the specification
+clears every ring register in one cycle of ``ring_rst_n``. Commit a65489f
+resets them, and passes the top bench and ``make fetch-skew``; the top has
+not been built with it.
+
+Not run: a second top build at 12 threads to compare with this one.

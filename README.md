@@ -19,11 +19,12 @@ pictures and run records are in `runs/`.
 
 ## Status
 
-The current design is not signed off. The RTL of c34d226, where each ring
-station copies a tile's counters only after two samples agree, was built
-from an empty `build/` on this machine on 26 December 2026 with the top's
-layout inputs of a75db60 (runs lsu_top_fetch_sample_a and _b,
-`runs/lsu_top_fetch_sample.rst`):
+The current design is not signed off, and its RTL is not laid out. Each
+ring station copies a tile's counters only after two samples agree
+(c34d226), and the sample and its match flag reset with the ring
+(a65489f). The RTL of c34d226 was built from an empty `build/` on this
+machine on 26 December 2026 with the top's layout inputs of a75db60 (runs
+lsu_top_fetch_sample_a and _b, `runs/lsu_top_fetch_sample.rst`):
 
 - The tile rebuilt equal in every stage's DEF to the tile of be3ebf3, and
   `signoff run signoff/lsu_tile.toml` ended "SIGNOFF PASS lsu_tile: 28
@@ -38,8 +39,13 @@ layout inputs of a75db60 (runs lsu_top_fetch_sample_a and _b,
   SS.
 - `make ci` passed at 2efc2e6 in a fresh clone under `env -i` with an empty
   HOME: "ci: 8 passed, 0 failed".
-- `make signoff`, the hand-off, the gate-level simulations, the
-  scan-enable timing and `make check-targets` were not run on this build.
+- `make signoff` on that build, started at 500a8ea, failed the top's
+  sign-off (drc, as above) and the four-state reset and power-down
+  simulations of the hand-off netlists, each with "528 ring register bits
+  unknown": the 65 sample bits and the match flag of each station had no
+  reset, against the specification's rule that every ring register clears
+  in one cycle. a65489f adds the reset; the top has not been built with it.
+  The summary of that run is in `runs/lsu_top_fetch_sample.rst`.
 
 Release 1.0 (0dbccc7) is the last design signed off, by `make signoff` in a
 fresh clone with an empty `build/` that passed all 18 steps
@@ -222,10 +228,9 @@ not signed off (Status); no release run of it has passed.
   eight on M5 and seven on M6. The probe reads only the drawing datatype,
   as the deck does, so the gaps over the tiles' pin shapes count; which of
   them the deck's rules flag was not worked out.
-- `make signoff`, the hand-off views, the gate-level simulations, the
-  scan-enable timing and `make check-targets` have not run on the current
-  RTL. `runs/signoff.csv` holds the figures of the top's failing run, which
-  are those of the current build.
+- The RTL of a65489f (the resets of the stations' counter samples) has
+  not been laid out. The build of 26 December is of c34d226's RTL, and
+  `runs/signoff.csv` holds the figures of its top's failing run.
 - The routed ECO's round that meets its margins closes its incremental
   global route with no report file, and OpenROAD then wrote a congestion
   report to a file named 0x04 in the checkout's root. Giving that call a
