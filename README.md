@@ -39,7 +39,8 @@ lsu_top_fetch_sample_a and _b, `runs/lsu_top_fetch_sample.rst`):
   SS.
 - `make ci` passed at 2efc2e6 in a fresh clone under `env -i` with an empty
   HOME: "ci: 8 passed, 0 failed".
-- `make signoff` on that build, started at 500a8ea, failed the top's
+- `make signoff` on that build, started at 500a8ea, ended "signoff: 13
+  passed, 5 failed". It failed the top's
   sign-off (drc, as above) and the four-state reset and power-down
   simulations of the hand-off netlists, each with "528 ring register bits
   unknown": the 65 sample bits and the match flag of each station had no
