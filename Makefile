@@ -209,10 +209,12 @@ $(BUILD)/klayout/asap7.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	sed -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout/</base-path>|' \
 	  -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KLAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout/asap7.lyt
+# The pins are then drawn on their metal as well (flow/scripts/draw_pins.py).
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout/asap7.lyt flow/scripts/draw_pins.py
 	klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(KIT_GDS)" \
 	  -rd tech_file=$(BUILD)/klayout/asap7.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_final_gds.log
+	klayout -zz -rd gds=$@ -r flow/scripts/draw_pins.py 2>&1 | tee -a $(BUILD)/logs/6_final_gds.log
 
 # layout picture of the routed level
 picture: runs/$(LEVEL)_routed.png
@@ -383,10 +385,11 @@ $(BUILD)/klayout/lsu_top.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_ABSTRACT)
 	sed -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout/</base-path>|' \
 	  -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KLAYOUT_LEFS) $(abspath $(TILE_ABSTRACT)/lsu_tile.lef),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(BUILD)/6_top_final.gds: $(BUILD)/6_top_final.odb $(BUILD)/klayout/lsu_top.lyt $(TILE_GDS)
+$(BUILD)/6_top_final.gds: $(BUILD)/6_top_final.odb $(BUILD)/klayout/lsu_top.lyt $(TILE_GDS) flow/scripts/draw_pins.py
 	klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_top_final.def -rd in_files="$(KIT_GDS) $(TILE_GDS)" \
 	  -rd tech_file=$(BUILD)/klayout/lsu_top.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_top_final_gds.log
+	klayout -zz -rd gds=$@ -r flow/scripts/draw_pins.py 2>&1 | tee -a $(BUILD)/logs/6_top_final_gds.log
 
 # layout picture of the routed top
 # The generic picture rule names the same file from 6_final.gds, so this one

@@ -68,6 +68,11 @@ foreach net [[ord::get_db_block] getNets] {
 # Taken straight from extract_parasitics, the tile's clock port net had none,
 # and the views put its registers' mean arrival at 194 ps at SS against 269 ps
 # with the written SPEF, so the top's tree clocked the tiles about 100 ps late.
+source [file dirname [info script]]/pin_windows.tcl
+set patches {}
+if {$routed && $corner eq "ss"} {
+  set patches [wire_patches $build/abstract/$::env(TOP)_patches.def]
+}
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/abstract/$::env(TOP)_$corner.spef
@@ -88,8 +93,7 @@ if {[info exists ::env(VIEW_CHECKS)] && $::env(VIEW_CHECKS) eq "1"} {
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$::env(TOP).lef
-  source [file dirname [info script]]/pin_windows.tcl
-  open_pin_bands $build/abstract/$::env(TOP).lef
+  open_pin_bands $build/abstract/$::env(TOP).lef $patches
 }
 
 # Insertion delay for the level above

@@ -130,12 +130,12 @@ for {set round 0} {1} {incr round} {
   }
   if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && ![llength $near]
       && !$tile_clock_resized} {
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $build/reports/5_3_top_eco_congestion_$round.rpt
     puts $report "margins met"
     break
   }
   if {$round == $max_rounds} {
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $build/reports/5_3_top_eco_congestion_$round.rpt
     puts $report "margins not met after $max_rounds rounds"
     break
   }

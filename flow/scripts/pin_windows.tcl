@@ -16,7 +16,8 @@
 # with the cuts between those layers. The router above
 # then sees the exact metal beside each pin and the plain edge of the bloated
 # obstruction behind the band. The LEF is rewritten in place; the block must
-# be the routed one that the LEF was written from.
+# be the routed one that the LEF was written from, and the patches its
+# router's patches (wire_patches, read before extraction).
 
 # rectangles of box minus the windows, by horizontal slabs
 proc subtract_windows {box windows} {
@@ -98,7 +99,46 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-proc open_pin_bands {lef_path} {
+# The router's patches (DEF "RECT" in a routed wire) by net name, as
+# {layer x0 y0 x1 y1} in database units. The wire path iterator leaves them
+# out, and the top's route once put a via 24 nm from a patch on a tile pin's
+# wire that the abstract had not shown. The Tcl interface gives no patch's
+# rectangle, so they are read from a DEF of the block written for the purpose.
+# Extraction drops the patches from the database: this runs before it.
+proc wire_patches {def_path} {
+  write_def $def_path
+  set channel [open $def_path]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text]
+  if {$start < 0 || $end < 0} {
+    fail "$def_path: no NETS section"
+  }
+  set patches [dict create]
+  set count 0
+  foreach statement [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*(?:NETS\s+\d+\s*)?-\s+(\S+)} $statement -> net]} {
+      continue
+    }
+    set found [regexp -all {\mRECT\M} $statement]
+    set parsed 0
+    foreach {-> layer x y dx0 dy0 dx1 dy1} [regexp -all -inline \
+        {(?:ROUTED|NEW)\s+(\w+)(?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+|MASK\s+\d+))*\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} $statement] {
+      dict lappend patches [string map {\\ {}} $net] \
+        [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      incr parsed
+    }
+    if {$parsed != $found} {
+      fail "$def_path: net $net has $found patches, $parsed of them read"
+    }
+    incr count $parsed
+  }
+  puts "pin bands: $count router patches read from $def_path"
+  return $patches
+}
+
+proc open_pin_bands {lef_path patches} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -188,6 +228,10 @@ proc open_pin_bands {lef_path} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set shapes [wire_shapes $wire]
+    }
+    set net_name [string map {\\ {}} [$net getName]]
+    if {[dict exists $patches $net_name]} {
+      lappend shapes {*}[dict get $patches $net_name]
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
