@@ -10,6 +10,8 @@
 #   make tile-check_floorplan  placed tile against its floorplan and scan targets
 #   make tile-insertion-fault  the top's lookup of the tile's insertion delay on
 #                              broken tables
+#   make pin-bands-fault       the abstract's patch reader and the GDS pin
+#                              drawing on bad inputs
 #   make top-synth             top with the tile as a black box
 #   make LEVEL=lsu_tile pdn    any stage of one level
 
@@ -708,6 +710,23 @@ tile-insertion-fault:
 	! $(call tile_insertion_lookup,tests/cases/tile_insertion,tt,150,beyond)
 	grep -q "^FLOW FAIL: core_clk slew '150' ps at tt lies outside" $(TILE_INSERTION_FAULT_OUT)/beyond.log
 	@echo "tile-insertion-fault: all four faults stopped the lookup"
+
+# The abstract's reading of the router's patches and the drawing of a level's
+# pins, on bad inputs: a patch whose point the reader does not take, and a
+# GDS with no pin shape. Each must stop with its own message.
+PIN_BANDS_FAULT_OUT := build/pin_bands_fault
+
+.PHONY: pin-bands-fault
+pin-bands-fault:
+	@rm -rf $(PIN_BANDS_FAULT_OUT)
+	@mkdir -p $(PIN_BANDS_FAULT_OUT)
+	! echo 'source flow/scripts/checks.tcl; source flow/scripts/pin_windows.tcl; read_wire_patches tests/cases/pin_bands/unread_patch.def' \
+	  | tclsh > $(PIN_BANDS_FAULT_OUT)/patch.log 2>&1
+	grep -q '^FLOW FAIL: .*net unread_net has 1 patches, 0 of them read' $(PIN_BANDS_FAULT_OUT)/patch.log
+	klayout -zz -rd out=$(PIN_BANDS_FAULT_OUT)/unpinned.gds -r tests/cases/pin_bands/unpinned_gds.py
+	! klayout -zz -rd gds=$(PIN_BANDS_FAULT_OUT)/unpinned.gds -r flow/scripts/draw_pins.py > $(PIN_BANDS_FAULT_OUT)/draw.log 2>&1
+	grep -q 'draw_pins: .*unpinned.gds has no pin shape on datatype 251 in unpinned' $(PIN_BANDS_FAULT_OUT)/draw.log
+	@echo "pin-bands-fault: both faults stopped their step"
 
 include ci.mk
 include scripts/sim/sim.mk

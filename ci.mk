@@ -1,7 +1,8 @@
 # Continuous integration. `make ci` is the project's test command: the function
 # checks of both levels and the fetch_skew test run beside the tile's flow
-# through placement, then the early constraint checks of both levels and the
-# tile's floorplan check.
+# through placement, then the early constraint checks of both levels, the
+# tile's floorplan check and the faults of the abstract's patch reader and
+# the GDS pin drawing.
 CI_OUT := build/ci
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
@@ -10,7 +11,7 @@ SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 # Every step leaves PASS or FAIL in CI_OUT/NAME.result, and the last line of
 # make ci counts those records. The groups are made with -k and their errors
 # ignored, so that a failed step does not keep the independent ones from running.
-CI_STEPS := tile-function top-function fetch-skew tile-flow top-synth tile-early top-early floorplan
+CI_STEPS := tile-function top-function fetch-skew tile-flow top-synth tile-early top-early floorplan pin-bands-fault
 
 ci:
 	rm -rf $(CI_OUT)
@@ -73,9 +74,12 @@ ci-early:
 CI_STEP_floorplan = $(MAKE) --no-print-directory ci-floorplan-checks
 CI_NEEDS_floorplan := tile-flow
 
+CI_STEP_pin-bands-fault = $(MAKE) --no-print-directory pin-bands-fault
+
 ci-floorplan:
 	$(call ci_step,floorplan)
-	$(call ci_verdict,floorplan)
+	$(call ci_step,pin-bands-fault)
+	$(call ci_verdict,floorplan pin-bands-fault)
 
 # The floorplan check must pass on the placed tile and fail on a copy with one
 # east pin moved to the west edge, and on one without its north pin band.
@@ -99,7 +103,7 @@ ci-floorplan-checks:
 # Result line. A step without a record, or with one that does not read PASS
 # or FAIL, counts as failed. tests/cases/ci_one_failed holds the records of a
 # run in which only top-early failed, so make ci-count with CI_OUT set to that
-# folder must print "ci: 7 passed, 1 failed" and fail.
+# folder must print "ci: 8 passed, 1 failed" and fail.
 ci-count:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

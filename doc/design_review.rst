@@ -350,7 +350,7 @@ both levels, and each is shown by the failing case given.
      - low
      - Each CI step records PASS or FAIL and the last line counts the
        records.
-     - ``make ci-count CI_OUT=tests/cases/ci_one_failed`` gives 7 passed,
+     - ``make ci-count CI_OUT=tests/cases/ci_one_failed`` gives 8 passed,
        1 failed
    * - 30
      - The project's own fault inputs sat in ``tests/faults`` where the

@@ -107,6 +107,10 @@ proc wire_shapes {wire} {
 # Extraction drops the patches from the database: this runs before it.
 proc wire_patches {def_path} {
   write_def $def_path
+  return [read_wire_patches $def_path]
+}
+
+proc read_wire_patches {def_path} {
   set channel [open $def_path]
   set text [read $channel]
   close $channel
