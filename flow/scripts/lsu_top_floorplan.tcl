@@ -138,6 +138,42 @@ if {$trimmed == 0} {
 }
 puts [format "%d channel rows start at x = %.2f um" $trimmed [ord::dbu_to_microns $open_from]]
 
+# Rows in the channels and end margins also stop 10 um short of the tiles'
+# east edge, and the strip's rows begin 1 um east of it as beside the tiles.
+# Every net of a tile's north pins passes that end of its channel on its way
+# to the strip, and the placer had filled the rows there with the strip's own
+# registers and buffers (80 cells east of x = 120 um in the channel between
+# tiles 2 and 3, 78 to 108 in the others). Their nets crossed the same
+# gcells, and the first build of the stations' sample reset stopped at its
+# global route with 97 overflows there, up to 35 nets on 26 horizontal
+# tracks. The north pins' nets need no cell in the channel.
+set clear_from [ord::microns_to_dbu [expr {$tile_east - 10.0}]]
+set strip_from [ord::microns_to_dbu [expr {$tile_east + 1.0}]]
+set cleared 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $clear_from || [$box xMax] <= $strip_from} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {($clear_from - $x) / $site_width}]
+  set east_x [expr {$x + (($strip_from - $x + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_channel $site $x $y $orient HORIZONTAL $west_sites $site_width
+  odb::dbRow_create $block ${name}_strip $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  incr cleared
+}
+if {$cleared == 0} {
+  fail "no channel row reached the strip"
+}
+puts [format "%d channel and margin rows stop at x = %.2f um, the strip's start at x = %.2f um" \
+  $cleared [ord::dbu_to_microns $clear_from] [ord::dbu_to_microns $strip_from]]
+
 # a tap every 25 um
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
