@@ -138,36 +138,6 @@ if {$trimmed == 0} {
 }
 puts [format "%d channel rows start at x = %.2f um" $trimmed [ord::dbu_to_microns $open_from]]
 
-# No cell is placed in the last 10 um of the channels and end margins west
-# of the tiles' east edge: a placement blockage covers x from there to the
-# strip's rows, 1 um east of the tiles, over the whole core height.
-# Every net of a tile's north pins passes that end of its channel on its way
-# to the strip, and the placer had filled the rows there with the strip's own
-# registers and buffers (80 cells east of x = 120 um in the channel between
-# tiles 2 and 3, 78 to 108 in the others). Their nets crossed the same
-# gcells, and the first build of the stations' sample reset stopped at its
-# global route with 97 overflows there, up to 35 nets on 26 horizontal
-# tracks. The north pins' nets need no cell in the channel. The rows stay,
-# so that the grid's rails in the channel still reach the strip: with the
-# rows cut there instead, the grid generator left the rails of the channel
-# between tiles 6 and 7 unconnected (PDN-0179).
-set clear_from [ord::microns_to_dbu [expr {$tile_east - 10.0}]]
-set strip_from [ord::microns_to_dbu [expr {$tile_east + 1.0}]]
-set core_box [$block getCoreArea]
-set blocked 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] < $strip_from && [$box xMax] > $clear_from} {
-    incr blocked
-  }
-}
-if {$blocked == 0} {
-  fail "no channel row lies between x = [ord::dbu_to_microns $clear_from] and [ord::dbu_to_microns $strip_from] um"
-}
-odb::dbBlockage_create $block $clear_from [$core_box yMin] $strip_from [$core_box yMax]
-puts [format "placement blockage over x = %.2f to %.2f um covers %d channel and margin rows" \
-  [ord::dbu_to_microns $clear_from] [ord::dbu_to_microns $strip_from] $blocked]
-
 # a tap every 25 um
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
