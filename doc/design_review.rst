@@ -597,10 +597,16 @@ both levels, and each is shown by the failing case given.
        26 nm beyond the abstract's shape, and the top's router put a via of
        ``tile_out_ready[3]`` 24 nm from it, under the 40 nm of rule M4.S.2.
      - high
-     - None yet. The abstract must carry the tile's patches near its pins,
-       and the top must be built again on it.
+     - The abstract step read the tile's wires after extraction, which drops
+       the router's patches. It now reads the patches from a DEF written
+       before extraction and shows those in the pin bands (commit 96e47ed):
+       47,514 patches read, 70 more shapes in the bands, the patch of
+       ``out_data[114]`` among them.
      - the top's sign-off of run lsu_top_fetch_sample_b: drc failed with two
-       markers at that spot in the 191 windows that the deck ran
+       markers at that spot in the 191 windows that the deck ran; the
+       abstract of 96e47ed shows the patch to 123.229 um in the tile;
+       ``make pin-bands-fault`` shows the patch reader stopping on a patch
+       that it does not read
    * - 53
      - The counter sample (65 bits) and its match flag of each ring station
        had no reset. They are loaded before they are read, but the
@@ -612,4 +618,33 @@ both levels, and each is shown by the failing case given.
      - ``make reset-x-sim`` and ``make powerdown-sim`` in ``make signoff``
        on the build of a75db60 (failing); the top bench and ``make
        fetch-skew`` on the RTL of a65489f (passing)
+   * - 54
+     - KLayout wrote each DEF pin of a level on the metal's pin datatype
+       (251) alone, so the drawn metal of a tile's pin stopped where the
+       tile's route met it, while the LEF shows the whole pin as metal and
+       the top's router lands anywhere on it. A probe of the build of
+       a75db60 found six top vias on M4 pins 25 nm past the end of the
+       tile's drawn wire, with no drawn metal between them.
+     - high
+     - After the GDS is written, ``flow/scripts/draw_pins.py`` copies each
+       of the level's own pin shapes onto the metal's drawing datatype
+       (commit 96e47ed).
+     - the tile's GDS of 96e47ed (535 pin shapes drawn); ``signoff run
+       signoff/lsu_tile.toml`` on it; ``make pin-bands-fault`` shows the
+       step stopping on a GDS without pins
+   * - 55
+     - The east end of every channel between tiles carries all the nets of
+       the tile's 116 north pins to the strip, and placement filled the
+       channel's rows there with the strip's own cells (78 to 108 east of
+       x = 120 um). The first top build with the stations' sample reset
+       stopped at its global route with 97 overflows at the east end of the
+       channel between tiles 2 and 3.
+     - high
+     - The global placement stage cuts the rows of the channels and end
+       margins from 10 um west of the tiles' east edge to 1 um east of it,
+       after the grid has connected their rails, with the taps there
+       (commit f57f0d3). Cut in the floorplan, the rows left the grid
+       generator rails that it could not connect (PDN-0179); a placement
+       blockage made global placement diverge (GPL-0304).
+     - run lsu_top_sample_reset_a (the stop) and run lsu_top_sample_reset_b
 

@@ -34,7 +34,10 @@ signoff`` rebuilds both levels first.
      - Written by
    * - GDS (the top's with the tile's GDS merged in)
      - ``NAME.gds``
-     - the level's final stage (``make tile-final``, ``make top-top_final``)
+     - the level's final stage (``make tile-final``, ``make top-top_final``).
+       Each of the level's pins is drawn on its metal's drawing datatype
+       (0) as well as on the pin datatype (251), so the whole pin shape of
+       the LEF is metal in the GDS
    * - LEF
      - ``NAME.lef``
      - the abstract step, from the routed database
@@ -89,8 +92,9 @@ The tile's LEF covers each routing layer that the tile uses with one
 obstruction, except in a band along each edge that carries pins, as deep as
 the margin between the die and the core (0.54 um). In that band, on the pin
 layer and the layer above (M4 to M7 on the east and west edges, M5 and M6 on
-the north edge), the LEF gives the tile's real wires and vias: those of a
-pin's net as part of that pin, the rest as obstructions. The tile keeps M6
+the north edge), the LEF gives the tile's real wires and vias, the detailed router's
+patches included: those of a pin's net as part of that pin, the rest as
+obstructions. The tile keeps M6
 over its north band and M5 over its east and west bands free of its own
 wires, so every pin can be reached by a via from above.
 
@@ -358,7 +362,8 @@ these positions are in the specification (Floorplan).
 
 The top's LEF is written by the same abstract step as the tile's (see
 Hand-off views), so it covers every layer it uses with one obstruction
-except in a band along each pinned edge, where it shows its real wires.
+except in a band along each pinned edge, where it shows its real wires,
+the detailed router's patches included.
 
 Clocks and modes
 ================

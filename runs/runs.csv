@@ -101,3 +101,4 @@ lsu_top_probe_no_change,lsu_top,5_2_top_detailed_route,,,,,,,be3ebf3+probe,the r
 lsu_top_probe_no_access,lsu_top,5_2_top_detailed_route,,,,,,,be3ebf3+probe,clock stage step 1 on the release run's detailed route with the router told to reuse the access points in the database (detailed_route -no_pin_access): the router aborted on an assertion in its pin-access table (signal 6) before routing
 lsu_top_fetch_sample_a,lsu_top,5_1_top_global_route,,,,29,,,6ad8587+c34d226,first top of the two-sample counter fetch; global route stopped with GRT-0116 at tile 7's north-east corner (29 gcells over on M2 to M6); north margin 8 um
 lsu_top_fetch_sample_b,lsu_top,6_top_final,8.8,0.0,5.8,0,0,89845,a75db60,north margin 10 um; 12 threads; detailed route 64 min; clock stage 58 min; routed ECO 53 min with one route; signoff FAIL on drc (M4.S.2 2 markers) with 28 checks passed; flat timing pass; tiles -9.8 to +4.9 ps at SS; make signoff 13 passed 5 failed (drc and the reset-X and power-down simulations on the stations' unreset samples)
+lsu_top_sample_reset_a,lsu_top,5_1_top_global_route,,,,97,,,96e47ed,first top of the stations' sample reset (a65489f) on the abstract with patches; global route stopped with GRT-0116 at the east end of the channel between tiles 2 and 3 (97 overflows in 34 gcells; 80 strip cells in that channel east of x 120 um)
