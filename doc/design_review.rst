@@ -647,4 +647,18 @@ both levels, and each is shown by the failing case given.
        generator rails that it could not connect (PDN-0179); a placement
        blockage made global placement diverge (GPL-0304).
      - run lsu_top_sample_reset_a (the stop) and run lsu_top_sample_reset_b
+       (global route with no overflow, detailed route with none left)
+   * - 56
+     - The routed ECO's first round on the top of f57f0d3 inserted 27
+       buffers for slews 0.8 to 1.2 ps over the limit, and its route of the
+       changed nets stood at 416 violations from its second iteration to
+       its 64th: shorts of the new buffers' nets against older nets every
+       4 um or so along long vertical M5 and M7 wires in the strip. A
+       repair round that took up the 186 nets of the report rose to 2,758
+       violations. The same procedure had routed the round clean on the
+       top of a75db60.
+     - high
+     - None yet; the cause was not traced. The stage's database with the
+       violations is kept in the build for study.
+     - run lsu_top_sample_reset_b
 

@@ -13,40 +13,48 @@ register ring on its own clock, all on the always-on rail `VDD`.
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan and of the implementation in
 `doc/design_review.rst`, and the hand-off in `doc/integration.rst`. The RTL
-last changed at commit c34d226, where each ring station copies a tile's
-counters only when two samples a `ring_clk` cycle apart agree. Layout
-pictures and run records are in `runs/`.
+last changed at commit a65489f, which resets each ring station's counter
+sample with the ring; since c34d226 a station copies a tile's counters only
+when two samples a `ring_clk` cycle apart agree. Layout pictures and run
+records are in `runs/`.
 
 ## Status
 
-The current design is not signed off, and its RTL is not laid out. Each
-ring station copies a tile's counters only after two samples agree
-(c34d226), and the sample and its match flag reset with the ring
-(a65489f). The RTL of c34d226 was built from an empty `build/` on this
-machine on 26 December 2026 with the top's layout inputs of a75db60 (runs
-lsu_top_fetch_sample_a and _b, `runs/lsu_top_fetch_sample.rst`):
+The current design is not signed off, and its RTL (a65489f) has no
+complete layout. Each ring station copies a tile's counters only after two
+samples agree (c34d226), and the sample and its match flag reset with the
+ring (a65489f).
 
-- The tile rebuilt equal in every stage's DEF to the tile of be3ebf3, and
-  `signoff run signoff/lsu_tile.toml` ended "SIGNOFF PASS lsu_tile: 28
-  passed".
-- The top reached its GDS in 3 h 12 min with three calls of the detailed
-  router. `signoff run signoff/lsu_top.toml --record` on it ended "SIGNOFF
-  FAIL lsu_top (not signed off): 28 passed; failed: drc": rule M4.S.2, two
-  markers at one spot on tile 0's east edge (see Open items). Every other
-  check passed, and `runs/signoff.csv` holds that run's figures.
-- `make flat-timing` passed every mode and corner, and `make
-  clock-report` put every tile within -9.8 to +4.9 ps of the top's mean at
-  SS.
-- `make ci` passed at 2efc2e6 in a fresh clone under `env -i` with an empty
-  HOME: "ci: 8 passed, 0 failed".
-- `make signoff` on that build, started at 500a8ea, ended "signoff: 13
-  passed, 5 failed". It failed the top's
-  sign-off (drc, as above) and the four-state reset and power-down
-  simulations of the hand-off netlists, each with "528 ring register bits
-  unknown": the 65 sample bits and the match flag of each station had no
-  reset, against the specification's rule that every ring register clears
-  in one cycle. a65489f adds the reset; the top has not been built with it.
-  The summary of that run is in `runs/lsu_top_fetch_sample.rst`.
+Top build of a65489f's RTL, on 26 December 2026
+(`runs/lsu_top_sample_reset.rst`):
+
+- The tile's abstract now shows the router's patches in its pin bands and
+  each level's GDS draws its pins on their metal (96e47ed), the cause of
+  the drc failure of the build before. The tile's GDS changed with its
+  pins, and `signoff run signoff/lsu_tile.toml --record` on it ended
+  "SIGNOFF PASS lsu_tile: 27 passed"; `runs/signoff.csv` holds its
+  figures.
+- The first top build stopped at its global route with 97 overflows at the
+  east end of the channel between tiles 2 and 3 (run
+  lsu_top_sample_reset_a). The global placement stage now cuts the
+  channels' rows there (f57f0d3).
+- The second build (run lsu_top_sample_reset_b) routed with no overflow
+  and no detailed-route violation, and its clock stage put the tiles -6.3
+  to +24.7 ps from the top's mean at SS without a buffer. Its routed ECO's
+  first round did not converge: 416 routing violations stood from the
+  route's second iteration to its 64th, shorts of the nets of 27 new slew
+  buffers in the strip (Open items). There is no GDS of this top and no
+  sign-off of it.
+- `make ci` passed at f57f0d3 in a fresh clone: "ci: 9 passed, 0 failed".
+
+The last complete build is that of c34d226's RTL with the layout inputs of
+a75db60 (runs lsu_top_fetch_sample_a and _b,
+`runs/lsu_top_fetch_sample.rst`). Its tile passed its sign-off; its top
+failed only the drc check ("SIGNOFF FAIL lsu_top (not signed off): 28
+passed; failed: drc", rule M4.S.2 at one spot on tile 0's east edge), and
+`make signoff` on it ended "signoff: 13 passed, 5 failed", the four-state
+reset and power-down simulations failing on the stations' unreset samples
+that a65489f resets. Its figures are in the second table below.
 
 Release 1.0 (0dbccc7) is the last design signed off, by `make signoff` in a
 fresh clone with an empty `build/` that passed all 18 steps
@@ -98,10 +106,12 @@ was written by `signoff run --record` on the release run's build.
 
 ### The build of 26 December 2026
 
-Figures of the current RTL, from the build in `runs/lsu_top_fetch_sample.rst`
-(run lsu_top_fetch_sample_b). "signoff" is `signoff run` of the level on
-that build at commit 2efc2e6, whose layout inputs are those of a75db60; the
-top's run failed its drc check and is not a sign-off.
+Figures of the RTL of c34d226 (before the stations' sample reset), from the
+build in `runs/lsu_top_fetch_sample.rst` (run lsu_top_fetch_sample_b).
+"signoff" is `signoff run` of the level on that build at commit 2efc2e6,
+whose layout inputs are those of a75db60; the top's run failed its drc
+check and is not a sign-off. The tile's GDS has since gained its drawn pins
+(96e47ed), and `runs/signoff.csv` holds the tile's figures of that GDS.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
@@ -123,10 +133,9 @@ Tools: Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus Verilog,
 rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. The test command is `make ci`, which `.ci/run` calls after
-installing what it needs. It last passed in a fresh clone with an empty HOME and no other environment
-(`env -i`, `.ci/run`) on commit be3ebf3, on the replaced machine: "ci: 7
-passed, 0 failed" in 15 minutes beside the tile's flow. Later commits
-change documents only.
+installing what it needs. It last passed in a fresh clone under `env -i`
+with only HOME (empty) and PATH set, calling `.ci/run`, on commit f57f0d3:
+"ci: 9 passed, 0 failed" in 22 minutes beside the top's detailed route.
 
 Every layout stage runs at a fixed thread count, whatever `THREADS` gives:
 8 for the tile (`LAYOUT_THREADS` in the Makefile) and 12 for the top
@@ -140,7 +149,7 @@ at 8.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: design, bench, mutants and coverage of both levels by `signoff`, `make fetch-skew`, the tile through placement with its abstract, the top's synthesis, early constraint checks of both levels, and the floorplan check with its fault |
+| `make ci` | the test command: design, bench, mutants and coverage of both levels by `signoff`, `make fetch-skew`, the tile through placement with its abstract, the top's synthesis, early constraint checks of both levels, the floorplan check with its fault, and `make pin-bands-fault` |
 | `make tile-final`, `make tile-abstract ABSTRACT_SOURCE=6_final` | the tile to GDS (with the threshold-flavor ECO after its route) and its LEF and Liberty for SS, TT and FF |
 | `make top-top_final TOP_BUILD=build/lsu_top` | the top through routing, the timing ECO in rounds on the extracted route, the threshold-flavor ECO, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the constraints of every mode and the UPF of each level, from its final database, in `build/handoff/lsu_tile` and `build/handoff/lsu_top`, with the IR maps of its rails, the power-down simulation log (top), read-back checks of every view and a manifest; `make handoff-selftest` shows each check failing on a broken view, and `make handoff-repeat` writes the netlist and SS abstract twice and compares them |
@@ -153,6 +162,7 @@ at 8.
 | `make repeat-compare REPEAT_FIRST=A REPEAT_SECOND=B` | every stage of two builds of one level compared: instances, nets, wire length, the stage's setup, hold and routing violations, and a checksum of the DEF written from each database; `make repeat-compare-fault` shows it failing on a build with one stage swapped |
 | `make fetch-skew` | the top bench's `test=fetch_skew`, which clears the ring stations' counter inputs in two groups around the copy edge, on the RTL and on the station without its second sample (`tests/cases/fetch_skew`); it must pass on the first and fail on the second. It forces signals inside the top, which the sign-off bench does not allow, so it runs here and in `make ci` |
 | `make tile-insertion-fault` | the top clock stage's lookup of the tile's insertion delay, shown failing on a missing, stale, unordered or exceeded table |
+| `make pin-bands-fault` | the abstract's reading of the router's patches and the drawing of a level's pins in its GDS, shown failing on a patch that the reader does not take and on a GDS without pins (in `make ci`) |
 | `make -C model` | the two Murphi models |
 
 ## Release 1.0
@@ -209,37 +219,43 @@ not signed off (Status); no release run of it has passed.
   layout stages run at 12 threads (6ad8587). The top so calls the router
   three times in all where it called it four to six times.
 - The top's north margin is 10 um (a75db60).
+- The tile's LEF abstract shows the detailed router's patches in its pin
+  bands, and each level's GDS draws its pins on their metal as well as on
+  the pin datatype (96e47ed). The first fetch-sample top failed its drc
+  where a top via met a tile patch that the abstract had left out.
+- The global placement stage cuts the rows of the channels and end margins
+  from 10 um west of the tiles' east edge to 1 um east of it, with their
+  taps, so the strip's cells stay out of the channels' east ends, which
+  every net of the tiles' north pins passes (f57f0d3).
 
 ## Open items
 
-- The top of the current RTL fails its sign-off's DRC on rule M4.S.2
-  (minimum horizontal M4 spacing, 40 nm), two markers at (127.27, 66.78) um
-  on tile 0's east edge. The top net `tile_out_ready[3]` lands a via
-  24 nm east of an M4 patch of the tile's pin `out_data[114]` that ends at
-  127.261 um in the tile's GDS, 26 nm beyond the pin's shape in the tile's
-  LEF abstract (127.235 um), so the top's router, which works from the
-  abstract, saw 50 nm. The abstract leaves out such patches. A fix of the
-  abstract moves the top's inputs and so needs a new top build; a wire
-  edit of the one net would leave the cause. No fix is built yet.
-- The deck ran on 191 of the die's 952 windows. A probe of the tile edges
-  alone (spacing of the drawn M4, M5 and M6 in bands along every tile's
-  east, west and north edges, outside the project) found more places under
-  40 nm where a top wire meets a tile: six on M4 at x 127.404 to 127.429 um,
-  where the tile's drawn wire ends short of the top's via on the pin, and
-  eight on M5 and seven on M6. The probe reads only the drawing datatype,
-  as the deck does, so the gaps over the tiles' pin shapes count; which of
-  them the deck's rules flag was not worked out.
-- The RTL of a65489f (the resets of the stations' counter samples) has
-  not been laid out. The build of 26 December is of c34d226's RTL, and
-  `runs/signoff.csv` holds the figures of its top's failing run.
-- The routed ECO's round that meets its margins closes its incremental
-  global route with no report file, and OpenROAD then wrote a congestion
-  report to a file named 0x04 in the checkout's root. Giving that call a
-  report file changes an input of the ECO, so it waits for the next top
-  build.
+- The top of the current RTL (a65489f) has no GDS. Its build at f57f0d3
+  stopped in the routed ECO's first round: the route of the changed nets
+  stood at 416 violations from its second iteration to its 64th, shorts of
+  the nets of 27 buffers that repair_design inserted for slews 0.8 to 1.2
+  ps over the 320 ps limit, against older nets in the strip, every 4 um or
+  so along long vertical M5 and M7 wires. A repair round that took up the
+  186 nets of the report rose to 2,758 violations. The run of a75db60 had
+  routed the same round clean. The cause was not traced (design review,
+  row 56; `runs/lsu_top_sample_reset.rst`).
+- The drc failure of the build before (M4.S.2 where a top via met a tile
+  patch that the abstract left out) has its fix in 96e47ed, with the pins
+  drawn on their metal, but no top has reached sign-off on it. The deck
+  runs on 191 of the die's 952 windows. A probe of that build's tile edges
+  (outside the project, drawing datatype alone) had found six top vias on
+  M4 pins 25 nm past the end of the tile's drawn wire, which the drawn pins
+  now cover, and eight places on M5 and seven on M6 under 40 nm whose kind
+  was not worked out.
+- The two early closes of the routed ECO's incremental global route now
+  write their own congestion report (96e47ed); one had written a file named
+  0x04 into the checkout. No build has reached those branches since.
+- The global placement stage cuts the channels' rows from 10 um west of the
+  tiles' east edge, and removes the 86 taps there. No sign-off has yet
+  checked a top with those taps gone.
 - When the ECO's first round sizes the tiles' clock drivers and later
   rounds miss their margins, the stage may keep round 0's database, which
-  lacks those sizes. The build above met its margins in round 1.
+  lacks those sizes. The build of a75db60 met its margins in round 1.
 - `make fetch-skew` forces signals inside the top, so the sign-off's
   gate-level and mutant runs do not run `test=fetch_skew`. It models the
   bits falling to 0 within one `ring_clk` cycle, and with the counts it
@@ -250,7 +266,8 @@ not signed off (Status); no release run of it has passed.
 - Every later call of the router on the routed top stops at once on a tile
   pin without an access point (DRT-1231): on u_tile_0/rsp_data[10] in the
   builds of be3ebf3, even with no net taken up, and on
-  u_tile_7/rsp_data[18] in both later calls of the build of 26 December.
+  u_tile_7/rsp_data[18] in both later calls of the build of a75db60, and
+  on u_tile_3/rsp_tag[1] in the ECO of the build of f57f0d3.
   The stop costs a start of the router, and the 344 nets near the pin are
   routed again each time (design review, row 47).
 - The clock nets route together with the signal nets in the detailed
