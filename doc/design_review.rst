@@ -653,9 +653,9 @@ both levels, and each is shown by the failing case given.
        buffers for slews 0.8 to 1.2 ps over the limit, and its route of the
        changed nets stood at 416 violations from its second iteration to
        its 64th: shorts of the new buffers' nets against older nets every
-       4 um or so along long vertical M5 and M7 wires in the strip. A
-       repair round that took up the 186 nets of the report rose to 2,758
-       violations. The same procedure had routed the round clean on the
+       4 um or so along long vertical M5 and M7 wires in the strip. Each of
+       three repair rounds took up the 186 nets of the report and ended at
+       416 again. The same procedure had routed the round clean on the
        top of a75db60.
      - high
      - None yet; the cause was not traced. The stage's database with the

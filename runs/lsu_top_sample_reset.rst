@@ -83,7 +83,7 @@ The top's layout stages ran at 12 threads.
        mean at SS, +17.2 to +32.5 ps at FF; no buffer; setup +3.7 ps, hold
        +3.9 ps
    * - routed ECO, round 0
-     - stopped after 95 min
+     - 3 h 9 min, failed
      - 13 pins over a slew limit by 0.8 to 1.2 ps and 16 near one.
        repair_design inserted 27 buffers in 25 nets (reporting "no
        estimated parasitics, using wire load models"), repair_timing
@@ -94,16 +94,27 @@ The top's layout stages ran at 12 threads.
        and then stood at 416 from the second iteration to the 64th, the
        later iterations taking no time. The first repair round took up
        the 186 nets of the report and rose to 2,758 after its first
-       iteration
+       iteration; each of the three repair rounds ended at 416 again
 
-The 416 violations are shorts (160 on M5, 77 on M3, 23 on M2, 16 on M7,
-13 on M4), end-of-line keep-outs and spacings, all in the strip between x
-136 and 157 um from y 55 to 435 um. Most name one of the new buffers' nets
-(``net17615`` to ``net17639``) against an older net, in short pieces about
-4 um apart along a long vertical M5 or M7 wire. The cause was not traced
-in this session. The run was left to its repair rounds so that the stage
-writes its database with the violations
-(``5_3_top_eco_violations.odb``) for study; the run before, of a75db60,
-routed its first ECO round clean with the same procedure.
+The 416 violations are shorts (160 on M5, 77 on M3, 23 on M2, 16 on M7, 13
+on M4), end-of-line keep-outs and spacings, all in the strip between x 136
+and 157 um from y 55 to 435 um. Most name one of the new buffers' nets
+(``net17615`` to ``net17639``) against an older net, in short pieces about 4
+um apart along a long vertical M5 or M7 wire. About 4 um is seven of the
+global router's 0.57 um gcells, the router's window, so each line of markers
+is likely one overlap along a track reported window by window. The older
+nets are long vertical nets of the strip: ``net9401``, which ``net17616``
+meets at x 147.024 um from y 223 to 315 um, runs from the buffer
+``place9401`` at y 324 um to loads at y 249 to 251 um at x 146.3 to 147.2
+um. The cause was not traced in this session. One reading, not checked: the
+cells moved out of the channels' east ends now sit in the strip's west part,
+whose vertical tracks the strip's buses already fill, and a route of only
+the changed nets, with the others held, finds no free track there for the
+new buffers' nets. The run was left to its repair rounds, and the stage
+ended "FLOW FAIL: 416 routing violations left after ECO round 1", writing
+its database with the violations
+(``build/lsu_top/5_3_top_eco_violations.odb``, kept in the build folder for
+study). The run before, of a75db60, routed its first ECO round clean with
+the same procedure.
 
 Not done: the top's GDS, its sign-off, ``make signoff``.

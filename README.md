@@ -235,8 +235,8 @@ not signed off (Status); no release run of it has passed.
   stood at 416 violations from its second iteration to its 64th, shorts of
   the nets of 27 buffers that repair_design inserted for slews 0.8 to 1.2
   ps over the 320 ps limit, against older nets in the strip, every 4 um or
-  so along long vertical M5 and M7 wires. A repair round that took up the
-  186 nets of the report rose to 2,758 violations. The run of a75db60 had
+  so along long vertical M5 and M7 wires. Each of three repair rounds took
+  up the 186 nets of the report and ended at 416 again. The run of a75db60 had
   routed the same round clean. The cause was not traced (design review,
   row 56; `runs/lsu_top_sample_reset.rst`).
 - The drc failure of the build before (M4.S.2 where a top via met a tile
