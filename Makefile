@@ -299,7 +299,7 @@ $(BUILD)/3_2_top_scan_stitch.odb: $(BUILD)/3_2_top_scan_stitch.hash
 top_place: $(BUILD)/3_top_place.odb
 
 $(BUILD)/3_top_place.hash: $(BUILD)/3_2_top_scan_stitch.odb FORCE
-	$(call stamp,$@,,$(BUILD)/3_2_top_scan_stitch.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_place.tcl flow/scripts/iso_enable_tree.tcl flow/scripts/scan_enable_tree.tcl)
+	$(call stamp,$@,,$(BUILD)/3_2_top_scan_stitch.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_place.tcl flow/scripts/iso_enable_tree.tcl flow/scripts/lsu_top_wire.tcl flow/scripts/scan_enable_tree.tcl)
 
 $(BUILD)/3_top_place.odb: $(BUILD)/3_top_place.hash
 	INPUT_DB=$(BUILD)/3_2_top_scan_stitch.odb OUTPUT_DB=$@ \
@@ -310,7 +310,7 @@ $(BUILD)/3_top_place.odb: $(BUILD)/3_top_place.hash
 top_cts: $(BUILD)/4_top_cts.odb
 
 $(BUILD)/4_top_cts.hash: $(BUILD)/3_top_place.odb FORCE
-	$(call stamp,$@,,$(BUILD)/3_top_place.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_cts.tcl flow/scripts/tile_insertion.tcl flow/scripts/clock_far_sinks.tcl)
+	$(call stamp,$@,,$(BUILD)/3_top_place.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_cts.tcl flow/scripts/tile_insertion.tcl flow/scripts/lsu_top_wire.tcl flow/scripts/clock_far_sinks.tcl)
 
 $(BUILD)/4_top_cts.odb: $(BUILD)/4_top_cts.hash
 	INPUT_DB=$(BUILD)/3_top_place.odb OUTPUT_DB=$@ \
@@ -320,7 +320,7 @@ $(BUILD)/4_top_cts.odb: $(BUILD)/4_top_cts.hash
 top_global_route: $(BUILD)/5_1_top_global_route.odb
 
 $(BUILD)/5_1_top_global_route.hash: $(BUILD)/4_top_cts.odb FORCE
-	$(call stamp,$@,,$(BUILD)/4_top_cts.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_global_route.tcl flow/scripts/clock_rule.tcl)
+	$(call stamp,$@,,$(BUILD)/4_top_cts.odb $(TILE_VIEWS) $(COMMON) $(SDC_FLOW) flow/scripts/lsu_top_global_route.tcl flow/scripts/clock_rule.tcl flow/scripts/lsu_top_wire.tcl)
 
 $(BUILD)/5_1_top_global_route.odb: $(BUILD)/5_1_top_global_route.hash
 	INPUT_DB=$(BUILD)/4_top_cts.odb OUTPUT_DB=$@ \

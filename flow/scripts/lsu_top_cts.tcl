@@ -159,7 +159,8 @@ report_clock_skew -digits 1 > $build/reports/4_top_cts_skew.txt
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one
 # pass. The hold margin covers the gap between these estimates and extracted
 # wires, and the few ps that hold inside a tile reads worse in flat timing.
-repair_design
+source [file dirname [info script]]/lsu_top_wire.tcl
+repair_design -max_wire_length $top_max_wire_length
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $kit_dont_use]
 repair_timing -setup -setup_margin 10

@@ -140,7 +140,11 @@ for {set round 0} {1} {incr round} {
     break
   }
 
-  repair_design -slew_margin 10 -cap_margin 10
+  # Slew and load are judged on the extracted route, as in sign-off, so
+  # repair keeps only the trigger's 3% in hand: with a tenth, the first round
+  # of run lsu_top_sample_reset_b buffered 25 nets in the strip where 18 pins
+  # had come within 3%, and the route of the new nets stood at 416 shorts.
+  repair_design -slew_margin 3 -cap_margin 3
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use [get_lib_cells $kit_dont_use]
   repair_timing -setup -setup_margin $setup_target

@@ -52,8 +52,10 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 # Repair on the routed estimate
 # Only the nets that repair touches are routed again.
 global_route -start_incremental
-# Slew and load keep a tenth in hand for the detailed route.
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and load keep a tenth in hand for the detailed route, and no net
+# grows longer than lsu_top_wire.tcl allows.
+source [file dirname [info script]]/lsu_top_wire.tcl
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $top_max_wire_length
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $kit_dont_use]
 repair_timing -setup -setup_margin 5

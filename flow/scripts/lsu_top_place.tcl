@@ -99,7 +99,8 @@ build_scan_enable_tree $build/reports/3_top_place_scan_enable.txt
 estimate_parasitics -placement
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
-repair_design
+source [file dirname [info script]]/lsu_top_wire.tcl
+repair_design -max_wire_length $top_max_wire_length
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $kit_dont_use]
 repair_timing -setup -setup_margin 0 -repair_tns 100
