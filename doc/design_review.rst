@@ -650,15 +650,22 @@ both levels, and each is shown by the failing case given.
        (global route with no overflow, detailed route with none left)
    * - 56
      - The routed ECO's first round on the top of f57f0d3 inserted 27
-       buffers for slews 0.8 to 1.2 ps over the limit, and its route of the
-       changed nets stood at 416 violations from its second iteration to
-       its 64th: shorts of the new buffers' nets against older nets every
-       4 um or so along long vertical M5 and M7 wires in the strip. Each of
-       three repair rounds took up the 186 nets of the report and ended at
-       416 again. The same procedure had routed the round clean on the
-       top of a75db60.
+       buffers in 25 nets, and its route of the changed nets stood at 416
+       violations from its second iteration to its 64th: shorts of the new
+       buffers' nets against older nets along long vertical M5 and M7
+       wires in the strip. Thirteen pins were over the 320 ps slew limit
+       after extraction, by up to 56 ps, on strip nets of 106 to 161 um
+       that the global route's estimate had put at 157 to 280 ps
+       (coupling beside the strip's M7 buses doubled one net's
+       capacitance).
      - high
-     - None yet; the cause was not traced. The stage's database with the
-       violations is kept in the build for study.
-     - run lsu_top_sample_reset_b
+     - The top's repairs at placement, tree and global route buffer every
+       net over 120 um (``flow/scripts/lsu_top_wire.tcl``), and the routed
+       ECO's repair_design keeps 3% of a limit in hand, its own trigger,
+       in place of a tenth (commit 0d24b98).
+     - run lsu_top_sample_reset_b (the stop, and its trace on that
+       build's databases) and run lsu_top_sample_reset_c (5 pins over the
+       limit by at most 20 ps after the route, 2 buffers, the ECO's route
+       clean after two iterations and its second round within every
+       margin)
 

@@ -2,7 +2,7 @@ Top with the stations' sample reset
 ===================================
 
 Runs lsu_top_sample_reset_a and lsu_top_sample_reset_b, on this machine (15
-cores) on 26 December 2026, on the tile of ``runs/lsu_top_fetch_sample.rst``
+cores) on 26 December 2026, and run lsu_top_sample_reset_c on 27 December, on the tile of ``runs/lsu_top_fetch_sample.rst``
 (equal in every stage's DEF to the tile of be3ebf3).
 
 What changed since run lsu_top_fetch_sample_b
@@ -84,7 +84,8 @@ The top's layout stages ran at 12 threads.
        +3.9 ps
    * - routed ECO, round 0
      - 3 h 9 min, failed
-     - 13 pins over a slew limit by 0.8 to 1.2 ps and 16 near one.
+     - 13 pins over the 320 ps slew limit, by 0.8 ps (``_26008_/B2``)
+       to 56.0 ps (``place9617/A``, 376.0 ps), and 16 within 3% of it.
        repair_design inserted 27 buffers in 25 nets (reporting "no
        estimated parasitics, using wire load models"), repair_timing
        resized one cell and inserted 3 hold buffers; legalization moved
@@ -106,15 +107,137 @@ is likely one overlap along a track reported window by window. The older
 nets are long vertical nets of the strip: ``net9401``, which ``net17616``
 meets at x 147.024 um from y 223 to 315 um, runs from the buffer
 ``place9401`` at y 324 um to loads at y 249 to 251 um at x 146.3 to 147.2
-um. The cause was not traced in this session. One reading, not checked: the
-cells moved out of the channels' east ends now sit in the strip's west part,
-whose vertical tracks the strip's buses already fill, and a route of only
-the changed nets, with the others held, finds no free track there for the
-new buffers' nets. The run was left to its repair rounds, and the stage
+um. The run was left to its repair rounds, and the stage
 ended "FLOW FAIL: 416 routing violations left after ECO round 1", writing
 its database with the violations
 (``build/lsu_top/5_3_top_eco_violations.odb``, kept in the build folder for
 study). The run before, of a75db60, routed its first ECO round clean with
 the same procedure.
 
-Not done: the top's GDS, its sign-off, ``make signoff``.
+Trace of run lsu_top_sample_reset_b's ECO stop
+----------------------------------------------
+
+Read on that build's databases on 27 December 2026, in OpenROAD sessions
+outside the flow:
+
+- The 13 pins over the limit are loads of long vertical nets of the strip,
+  each driven by a placement buffer or a register: ``net9618`` (a BUFx3
+  driving one buffer 138 um away, 137.5 um of it on M3), ``net9128`` (a
+  BUFx3 driving four gates 161 um away, 156.2 um on M7), ``net9485``
+  (BUFx2, 153 um, 152.6 um on M7), ``net9483`` and ``net8896`` (BUFx2,
+  157 and 137 um), and three register outputs fanning out over 109 to 133
+  um (half-perimeters of the pins).
+- The detailed route followed the global route's guides layer for layer
+  (``net9618``: 137.5 um of M3 against 138.5 um of guide).
+- The global route's estimate had judged these pins far lower: 236.2 ps
+  against 376.0 ps extracted for ``place9617/A`` (on ``net9618``), 157.3
+  against 321.3 ps for ``_27331_/C1`` (on ``net9128``), 206.5 against
+  351.6 ps for ``_20481_/A``. The global route stage found no pin over 288
+  ps, the limit less its tenth. ``net9128``'s extracted capacitance is
+  45.4 fF, 35.7 fF of it coupling to its neighbours on M7, where the
+  estimate counts 0.147 fF per um (23 fF); its resistance, 2.59 kOhm, is
+  close to the estimate's. Over the nets routed mostly on one layer and
+  longer than 60 um, the extracted capacitance per um had a median of
+  0.182 fF on M7 (133 nets) and 0.138 fF on M3 (294 nets), against the
+  estimate's 0.147 and 0.154.
+- Sizing the driver alone does not mend every such net: with the
+  extracted wires, ``place9617/A`` came to 313.5 ps with a BUFx16f driving
+  ``net9618``, and to 363.8 ps with the drivers of the near pins one
+  threshold flavor faster.
+- The ECO's repair_design, which keeps a tenth of the limit in hand, split
+  25 nets with 27 buffers placed along their routes in the strip, up to
+  100 um from their loads (``wire17616``, a BUFx4f at y = 318 um driving
+  loads at y = 218 to 221 um). The route of their new nets, with the
+  strip's other nets held, ended on the tracks of those nets.
+
+So the cause lies before the ECO: nets of 106 to 161 um in the strip,
+which the estimate passed and extraction did not. Commit 0d24b98 limits
+the top's nets to 120 um at its placement, tree and global-route repairs,
+and the routed ECO's repair_design keeps 3% of a limit in hand, the margin
+at which the ECO starts a round, in place of a tenth.
+
+Run lsu_top_sample_reset_c (commit 0d24b98)
+-------------------------------------------
+
+The same RTL, tile and abstract as run lsu_top_sample_reset_b; the layout
+restarted from the placement stage, whose inputs changed with 0d24b98. The
+layout stages ran at 12 threads.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - placement
+     - 1 min
+     - repair_design found 249 nets over 120 um and 15 slews over a
+       limit, and inserted 274 buffers in 253 nets; 26,583 cells (tiles
+       and taps aside), setup +85.1 ps on the placement estimate
+   * - tree
+     - 3 min
+     - 24 nets over 120 um, 27 buffers; setup +15.3 ps, hold +11.9 ps
+   * - global route
+     - 4 min
+     - no overflow after two extra iterations (513,623 um); setup -16.7
+       ps and hold -1.7 ps before repair; repair_design found 106 nets
+       over 120 um on the routes and 9 slews within a tenth of a limit
+       (118 buffers in 113 nets), and hold repair inserted 390 buffers;
+       +7.4 ps and +10.0 ps after the second round on the new routes
+   * - detailed route
+     - 58 min
+     - 13,139, 1,792, 1,282, 38 and 0 violations in five iterations
+       (451,865 um)
+   * - clock stage
+     - 35 min
+     - tile 0 -12.8 ps from the top registers' mean at SS, so a buffer at
+       its pin (+19.1 ps after), the others -8.1 to +20.7 ps; the route of
+       the two changed nets went from 11 violations to 0 in two
+       iterations; setup -2.3 ps, hold +4.5 ps
+   * - routed ECO
+     - 42 min
+     - round 0: 5 pins over the 320 ps slew limit, the worst 339.9 ps
+       (``_18635_/A``), none more than 20 ps over. repair_design inserted
+       2 buffers in 2 nets, repair_timing swapped one cell's flavor and
+       inserted one hold buffer, the tile pins' drivers took new sizes
+       (tile 0's pin +19.1 to -2.0 ps at SS on those wires); legalization
+       moved a cell 0.8 um at most. The route of the 24 changed nets went
+       from 157 violations after its first iteration (18 min) to 0 after
+       its second (18 min). Round 1: setup +8.3 ps, hold +8.9 ps, no pin
+       within 3% of a limit; margins met
+   * - threshold-flavor ECO
+     - 1 min
+     - no swap (setup +8.3 ps, hold +9.0 ps)
+   * - final
+     - 2 min
+     - 34,290 cells (tiles, taps and fill aside), 20 of them SLVT; setup
+       +8.3 ps, hold +9.0 ps; 2,880 pin shapes drawn in the GDS
+
+The build left a file named by the single byte 0x04 in the working
+folder, written during the ECO: the congestion report of the global-route
+stage's first route (1,174 bytes, equal to ``5_1_top_congestion.rpt``). In
+a probe on this build's global-route database, ``global_route
+-start_incremental`` wrote that report to the file given to it, and
+``global_route -end_incremental`` wrote nothing to the file given to it;
+the flow gives a file only to the latter. The stray file was deleted from
+the checkout.
+
+Sign-off of run lsu_top_sample_reset_c
+--------------------------------------
+
+``signoff run signoff/lsu_top.toml --record`` at 10 jobs on this build, at
+commit 0d24b98 with the documents of this run uncommitted, ended "SIGNOFF
+PASS lsu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record" in 31 minutes, and wrote the top's rows of ``runs/signoff.csv``.
+From its report:
+
+- setup +8.1 ps at SS (``core_rst_n`` to a bank arbiter's
+  ``port_addr[310]``), hold +8.9 ps at FF (``ring_in[2]`` to station 0's
+  ``flit_in[2]``), in every mode, the tiles timed by their Liberty views;
+- clock port skew 20.0 ps at SS on ``core_clk`` (limit 62.5), clock slew
+  27.1 ps at TT (limit 60);
+- static IR drop 1.46% on VSS, 1.35% on VDD_TILE, 0.73% on VDD (limit
+  1.8%);
+- drc passed on the 191 of the die's 952 windows that the deck ran;
+- 21,085 cells synthesized, cell area 4,359.1 um2 (tiles aside), 451,855
+  um of wire, 79.1 mW.

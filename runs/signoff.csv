@@ -19,16 +19,16 @@ lsu_top,bench_cycles,5916
 lsu_top,bench_request_latency,4
 lsu_top,bench_response_latency,4
 lsu_top,bench_tile_requests_per_kcycle,1000
-lsu_top,cell_area_um2,4133.82
+lsu_top,cell_area_um2,4359.11
 lsu_top,core_area_um2,89020
 lsu_top,die_area_um2,89844.8
 lsu_top,excepted_endpoints,4002
 lsu_top,exceptions,11
-lsu_top,hold_slack_ns,0.005994
+lsu_top,hold_slack_ns,0.008869
 lsu_top,max_delays_ns,1.25
 lsu_top,period_ns,1.25
-lsu_top,power_mw,78.925
-lsu_top,setup_slack_ns,0.016816
-lsu_top,synth_cells,20890
+lsu_top,power_mw,79.1125
+lsu_top,setup_slack_ns,0.008053
+lsu_top,synth_cells,21085
 lsu_top,timed_endpoints,34429
-lsu_top,wire_length_um,448757
+lsu_top,wire_length_um,451855
