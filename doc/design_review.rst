@@ -614,9 +614,11 @@ both levels, and each is shown by the failing case given.
        four-state reset and power-down simulations of the hand-off
        netlists found 528 ring register bits unknown after the reset.
      - medium
-     - Both reset with ``ring_rst_n`` (commit a65489f). Not yet laid out.
+     - Both reset with ``ring_rst_n`` (commit a65489f), laid out in run
+       lsu_top_sample_reset_c.
      - ``make reset-x-sim`` and ``make powerdown-sim`` in ``make signoff``
-       on the build of a75db60 (failing); the top bench and ``make
+       on the build of a75db60 (failing) and on run
+       lsu_top_sample_reset_c (passing); the top bench and ``make
        fetch-skew`` on the RTL of a65489f (passing)
    * - 54
      - KLayout wrote each DEF pin of a level on the metal's pin datatype

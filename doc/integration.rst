@@ -300,7 +300,7 @@ cell is placed in that margin.
      - signals M2 to M6, clock M4 to M6
      - ``VDD`` and ``VSS``, its M6 straps
    * - ``lsu_top``
-     - 161.692 x 555.654 (run lsu_top_fetch_sample_b)
+     - 161.692 x 555.654 (run lsu_top_sample_reset_c)
      - signals M2 to M7, clock M4 to M7, grid to M9
      - ``VDD``, ``VDD_TILE`` and ``VSS``, its M9 straps (1.6 um wide, 8 um
        pitch)

@@ -241,3 +241,46 @@ From its report:
 - drc passed on the 191 of the die's 952 windows that the deck ran;
 - 21,085 cells synthesized, cell area 4,359.1 um2 (tiles aside), 451,855
   um of wire, 79.1 mW.
+
+``make signoff`` on run lsu_top_sample_reset_c
+----------------------------------------------
+
+Started at 07dddf0 with the layout up to date, beside ``make ci`` in a
+fresh clone, it ended "signoff: 18 passed, 0 failed" in 59 minutes::
+
+    PASS  tile-final            0 min
+    PASS  tile-abstract         3 min
+    PASS  top-final             0 min
+    PASS  top-bumps             0 min
+    PASS  handoff-tile          0 min
+    PASS  handoff-top           8 min
+    PASS  signoff-lsu_tile      6 min
+    PASS  signoff-lsu_top      40 min
+    PASS  scan-shift-sim        1 min
+    PASS  scan-shift-sim-top   17 min
+    PASS  reset-x-sim           3 min
+    PASS  powerdown-sim         7 min
+    PASS  upf-check             0 min
+    PASS  handoff-extras        0 min
+    PASS  flat-timing           8 min
+    PASS  clock-report          2 min
+    PASS  scan-enable-timing    3 min
+    PASS  check-targets         0 min
+
+The top's sign-off ended "SIGNOFF PASS lsu_top: 30 passed", its record
+check passing against the figures of the recording run, and the tile's
+"SIGNOFF PASS lsu_tile: 28 passed". Flat timing put setup at SS at +22.9
+ps inside a tile, +8.1 ps inside the top and +59.6 ps between the levels,
+and hold at FF at +13.3, +8.9 and +22.4 ps. ``make clock-report`` put the
+tiles at -8.4 (tile 7) to +3.8 ps (tile 4) from the top registers' mean at
+SS, and +16.0 to +27.7 ps at FF. The four-state reset and power-down
+simulations, which had failed on the stations' unreset samples in the
+build of a75db60, passed (1,047 tokens accepted after the rail returned).
+``make check-targets``: 0 failed, 244,778 cells in the array (+9.3%
+against the estimate).
+
+``make ci`` in a fresh clone at 07dddf0, under ``env -i`` with only HOME
+(empty) and PATH set: "ci: 9 passed, 0 failed" in 21 minutes.
+
+Not run: a release run (``make signoff`` from an empty folder) of this
+design, and a second top build at 12 threads to compare with this one.

@@ -103,4 +103,4 @@ lsu_top_fetch_sample_a,lsu_top,5_1_top_global_route,,,,29,,,6ad8587+c34d226,firs
 lsu_top_fetch_sample_b,lsu_top,6_top_final,8.8,0.0,5.8,0,0,89845,a75db60,north margin 10 um; 12 threads; detailed route 64 min; clock stage 58 min; routed ECO 53 min with one route; signoff FAIL on drc (M4.S.2 2 markers) with 28 checks passed; flat timing pass; tiles -9.8 to +4.9 ps at SS; make signoff 13 passed 5 failed (drc and the reset-X and power-down simulations on the stations' unreset samples)
 lsu_top_sample_reset_a,lsu_top,5_1_top_global_route,,,,97,,,96e47ed,first top of the stations' sample reset (a65489f) on the abstract with patches; global route stopped with GRT-0116 at the east end of the channel between tiles 2 and 3 (97 overflows in 34 gcells; 80 strip cells in that channel east of x 120 um)
 lsu_top_sample_reset_b,lsu_top,5_3_top_eco,3.7,0.0,3.9,0,416,,f57f0d3,ECO failed after 3 h 9 min and three repair rounds; channel rows cut at the east ends from global placement on; global route no overflow (+10.5/+9.6 after repair); detailed route 63 min 0 violations; clock stage no buffer (tiles -6.3 to +24.7 ps at SS); routed ECO round 0 stuck at 416 violations from its second iteration to its 64th (shorts of the 27 new slew buffers' nets in the strip); no GDS
-lsu_top_sample_reset_c,lsu_top,6_top_final,8.3,0.0,9.0,0,0,89845,0d24b98,nets of at most 120 um from placement on (274 + 27 + 118 buffers at placement, tree and global route); global route no overflow; detailed route 58 min 0 violations; clock stage one buffer at tile 0; routed ECO round 0 with 5 pins over the slew limit (at most 19.9 ps) and 2 buffers, its route clean in two iterations, round 1 margins met; signoff run --record SIGNOFF PASS lsu_top with 29 passed (setup +8.1 ps SS, hold +8.9 ps FF)
+lsu_top_sample_reset_c,lsu_top,6_top_final,8.3,0.0,9.0,0,0,89845,0d24b98,"nets of at most 120 um from placement on (274 + 27 + 118 buffers at placement, tree and global route); global route no overflow; detailed route 58 min 0 violations; clock stage one buffer at tile 0; routed ECO round 0 with 5 pins over the slew limit (at most 19.9 ps) and 2 buffers, its route clean in two iterations, round 1 margins met; signoff run --record SIGNOFF PASS lsu_top with 29 passed (setup +8.1 ps SS, hold +8.9 ps FF); make signoff at 07dddf0 18 passed 0 failed (flat timing pass; tiles -8.4 to +3.8 ps at SS)"

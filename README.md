@@ -20,46 +20,48 @@ records are in `runs/`.
 
 ## Status
 
-The current design is not signed off, and its RTL (a65489f) has no
-complete layout. Each ring station copies a tile's counters only after two
-samples agree (c34d226), and the sample and its match flag reset with the
-ring (a65489f).
+The top of the current RTL (a65489f) is signed off on the layout inputs of
+0d24b98: `signoff run signoff/lsu_top.toml --record` on run
+lsu_top_sample_reset_c ended "SIGNOFF PASS lsu_top: 29 passed", setup +8.1
+ps at SS and hold +8.9 ps at FF (`runs/lsu_top_sample_reset.rst`). Its
+tile, whose GDS draws its pins on their metal since 96e47ed, passed its own
+sign-off on 26 December ("SIGNOFF PASS lsu_tile: 27 passed").
+`runs/signoff.csv` holds both levels' figures. `make signoff` on that
+build at 07dddf0, with the layout up to date, ended "signoff: 18 passed,
+0 failed", both sign-off runs included; its four-state reset and
+power-down simulations now pass on the stations' reset samples.
 
-Top build of a65489f's RTL, on 26 December 2026
+Each ring station copies a tile's counters only after two samples a
+`ring_clk` cycle apart agree (c34d226), and the sample and its match flag
+reset with the ring (a65489f).
+
+How the top of a65489f got there, on 26 and 27 December 2026
 (`runs/lsu_top_sample_reset.rst`):
 
-- The tile's abstract now shows the router's patches in its pin bands and
-  each level's GDS draws its pins on their metal (96e47ed), the cause of
-  the drc failure of the build before. The tile's GDS changed with its
-  pins, and `signoff run signoff/lsu_tile.toml --record` on it ended
-  "SIGNOFF PASS lsu_tile: 27 passed"; `runs/signoff.csv` holds its
-  figures.
+- The tile's abstract shows the router's patches in its pin bands and each
+  level's GDS draws its pins on their metal (96e47ed), the cause of the
+  drc failure of the build before.
 - The first top build stopped at its global route with 97 overflows at the
   east end of the channel between tiles 2 and 3 (run
   lsu_top_sample_reset_a). The global placement stage now cuts the
   channels' rows there (f57f0d3).
-- The second build (run lsu_top_sample_reset_b) routed with no overflow
-  and no detailed-route violation, and its clock stage put the tiles -6.3
-  to +24.7 ps from the top's mean at SS without a buffer. Its routed ECO's
-  first round did not converge: 416 routing violations stood from the
-  route's second iteration to its 64th, shorts of the nets of 27 new slew
-  buffers in the strip (Open items). There is no GDS of this top and no
-  sign-off of it.
-- `make ci` passed at f57f0d3 in a fresh clone: "ci: 9 passed, 0 failed".
+- The second build (run lsu_top_sample_reset_b) routed clean, but its
+  routed ECO's first round stopped at 416 routing violations, the shorts of
+  27 buffers that it had put on long strip nets. Their slews had passed the
+  global route's estimate and were up to 56 ps over the 320 ps limit after
+  extraction. From 0d24b98 the top's repairs buffer every net over 120 um
+  from placement on, and the ECO's repair_design keeps 3% of a limit in
+  hand (design review, row 56).
+- The third build (run lsu_top_sample_reset_c) came to its ECO with 5 pins
+  over the limit by at most 20 ps; the ECO put in 2 buffers, its route was
+  clean after two iterations, and its second round met every margin.
+- `make ci` passed at 07dddf0 in a fresh clone: "ci: 9 passed, 0 failed".
 
-The last complete build is that of c34d226's RTL with the layout inputs of
-a75db60 (runs lsu_top_fetch_sample_a and _b,
-`runs/lsu_top_fetch_sample.rst`). Its tile passed its sign-off; its top
-failed only the drc check ("SIGNOFF FAIL lsu_top (not signed off): 28
-passed; failed: drc", rule M4.S.2 at one spot on tile 0's east edge), and
-`make signoff` on it ended "signoff: 13 passed, 5 failed", the four-state
-reset and power-down simulations failing on the stations' unreset samples
-that a65489f resets. Its figures are in the second table below.
-
-Release 1.0 (0dbccc7) is the last design signed off, by `make signoff` in a
-fresh clone with an empty `build/` that passed all 18 steps
-(`runs/release_1_0.rst`); its station copies the counters in one step. The
-table below gives its figures, and the next one this build's.
+Release 1.0 (0dbccc7) is the last release: `make signoff` in a fresh clone
+with an empty `build/` passed all 18 steps (`runs/release_1_0.rst`); its
+station copies the counters in one step. No such run from an empty folder
+has been made of the current design. The table below gives Release 1.0's
+figures, and the next one the current build's.
 
 ## Targets against results
 
@@ -104,28 +106,36 @@ was written by `signoff run --record` on the release run's build.
 | Clock offset, tiles to top at SS | within 30 ps | -27.0 ps (tile 4) to -3.5 ps (tile 0); FF: -10.0 to +20.7 ps, reported only | release run: clock-report | 0dbccc7 |
 | scan_en settles in shift | within the 10 ns shift period, and after the last shift edge at every SE pin | 50,549 SE pins, worst 1,976.5 ps from the port, slew 106.0 ps at most; hold +74.0 ps (SS) and +61.6 ps (FF) in the flat top; tile alone with its 60 ps budget +27.4 ps (SS), +35.2 ps (FF) | release run: scan-enable-timing; hold: scan-enable-timing on the release build, top at bf5f674, tile with its budget | 0dbccc7 |
 
-### The build of 26 December 2026
+### The build of 27 December 2026
 
-Figures of the RTL of c34d226 (before the stations' sample reset), from the
-build in `runs/lsu_top_fetch_sample.rst` (run lsu_top_fetch_sample_b).
-"signoff" is `signoff run` of the level on that build at commit 2efc2e6,
-whose layout inputs are those of a75db60; the top's run failed its drc
-check and is not a sign-off. The tile's GDS has since gained its drawn pins
-(96e47ed), and `runs/signoff.csv` holds the tile's figures of that GDS.
+Figures of the RTL of a65489f, from the build in
+`runs/lsu_top_sample_reset.rst` (run lsu_top_sample_reset_c, layout inputs
+of 0d24b98, tile of be3ebf3's stages with its pins drawn since 96e47ed).
+"make signoff" is `make signoff` on that build at 07dddf0 with the layout
+up to date, which ended "signoff: 18 passed, 0 failed" in 59 minutes; its
+step "signoff lsu_top" ended "SIGNOFF PASS lsu_top: 30 passed" with the
+record check against the figures that the recording run had written, and
+its step "signoff lsu_tile" ended "SIGNOFF PASS lsu_tile: 28 passed". It
+is not a release run, which starts from an empty folder.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, tile | 1.25 ns, setup and hold met | setup +22.9 ps (SS), hold +2.2 ps (SS, `scan_in[2]`), +9.4 ps at FF | signoff lsu_tile, PASS | 2efc2e6 |
-| Core clock at SS, top | 1.25 ns | setup +16.8 ps (SS), hold +6.0 ps (FF), every mode, on the tile's views | signoff lsu_top, FAIL on drc | 2efc2e6 |
-| Flat timing, both levels | every mode at SS and FF | setup at SS +22.9 ps inside a tile, +16.8 ps inside the top, +68.4 ps between the levels; hold at FF +13.3, +6.5 and +10.4 ps; every mode passes | make flat-timing | 2efc2e6 |
-| Top cells | about 16,000 | 20,890 synthesized (18,671 before the two-sample fetch), 31,954 in the final layout | signoff lsu_top | 2efc2e6 |
-| Top outline | tiles in one column, strip to the east | 161.692 x 555.654 um, strip 34 um, north margin 10 um | signoff lsu_top | 2efc2e6 |
-| Top IR drop share | 1.8% | 1.35% (VDD_TILE), 1.33% (VSS), 0.69% (VDD) | signoff lsu_top | 2efc2e6 |
-| Clock port skew, top | 62.5 ps at each corner | 28.9 ps | signoff lsu_top | 2efc2e6 |
-| Clock offset, tiles to top at SS | within 30 ps | -9.8 ps (tile 0) to +4.9 ps (tile 4); FF +7.3 to +24.8 ps, reported only | make clock-report | 2efc2e6 |
-| Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff lsu_top | 2efc2e6 |
-| Counter fetch with skewed inputs | counts or zeros, never a mix | passes on the RTL, fails on the station without its second sample | make fetch-skew (in make ci) | 2efc2e6 |
-| DRC of the top | kit deck clean | 2 markers of M4.S.2 at (127.27, 66.78) um in the 191 of 952 windows that the deck ran | signoff lsu_top | 2efc2e6 |
+| Core clock at SS, tile | 1.25 ns, setup and hold met | setup +22.9 ps (SS), hold +2.2 ps (SS, `scan_in[2]`), +9.4 ps at FF | make signoff: signoff lsu_tile | 07dddf0 |
+| Core clock at SS, top | 1.25 ns | setup +8.1 ps (SS), hold +8.9 ps (FF), every mode, on the tile's views | make signoff: signoff lsu_top | 07dddf0 |
+| Flat timing, both levels | every mode at SS and FF | setup at SS +22.9 ps inside a tile, +8.1 ps inside the top, +59.6 ps between the levels; hold at FF +13.3, +8.9 and +22.4 ps; every mode passes | make signoff: flat-timing | 07dddf0 |
+| Top cells | about 16,000 | 21,085 synthesized, 34,290 in the final layout (tiles, taps and fill aside) | make signoff: signoff lsu_top, check-targets | 07dddf0 |
+| Array cells | about 224,000 (an estimate) | 244,778 placed (8 x 26,311 + 34,290), +9.3% | make signoff: check-targets | 07dddf0 |
+| SLVT share | at most 28% | tile 0.4%, top 0.1% (20 cells) | make signoff: check-targets | 07dddf0 |
+| Top outline | tiles in one column, strip to the east | 161.692 x 555.654 um, strip 34 um, channels 6.138 um | make signoff: signoff lsu_top, check-targets | 07dddf0 |
+| Top IR drop share | 1.8% | 1.46% (VSS), 1.35% (VDD_TILE), 0.73% (VDD); at 1.25 x peak with the tile's share: 2.15% (VDD_TILE), 2.28% (VSS), 0.92% (VDD) against 3% | make signoff: signoff lsu_top, check-targets | 07dddf0 |
+| Clock port skew, top | 62.5 ps at each corner | 20.0 ps at SS (`u_isolation_2.tile_reset_q` at 668.5 ps, mean 648.5 ps), 16.3 ps at TT, 14.7 ps at FF; clock slew 27.1 ps at TT against 60 | make signoff: signoff lsu_top | 07dddf0 |
+| Clock offset, tiles to top at SS | within 30 ps | -8.4 ps (tile 7) to +3.8 ps (tile 4); FF +16.0 to +27.7 ps, reported only | make signoff: clock-report | 07dddf0 |
+| scan_en settles in shift | within the 10 ns shift period, and after the last shift edge at every SE pin | top's hold at FF: 51,101 SE pins, worst slack +44.0 ps | make signoff: scan-enable-timing | 07dddf0 |
+| Power-down simulation | no unknown output, traffic resumes | pass on both hand-off netlists, 1,047 tokens accepted after the rail returned | make signoff: powerdown-sim | 07dddf0 |
+| Four-state reset, scan shift | no unknown control output; every chain shifts | pass on both hand-off netlists | make signoff: reset-x-sim, scan-shift-sim, scan-shift-sim-top | 07dddf0 |
+| Coverage and mutants, top | 90%; 26 of 30 and 14 of 20 | 100% lines (362) and branches (148); 30 of 30, 20 of 20 | make signoff: signoff lsu_top | 07dddf0 |
+| Counter fetch with skewed inputs | counts or zeros, never a mix | passes on the RTL, fails on the station without its second sample | make fetch-skew (in make ci) | 07dddf0 |
+| DRC of the top | kit deck clean | no marker judged in the 191 of 952 windows that the deck ran | make signoff: signoff lsu_top | 07dddf0 |
 
 ## Building
 
@@ -134,8 +144,8 @@ rumur (for the models) and the `signoff` command, which is the project's
 sign-off and must be installed on the machine. `build/` holds every result and is
 never committed. The test command is `make ci`, which `.ci/run` calls after
 installing what it needs. It last passed in a fresh clone under `env -i`
-with only HOME (empty) and PATH set, calling `.ci/run`, on commit f57f0d3:
-"ci: 9 passed, 0 failed" in 22 minutes beside the top's detailed route.
+with only HOME (empty) and PATH set, calling `.ci/run`, on commit 07dddf0:
+"ci: 9 passed, 0 failed" in 21 minutes beside `make signoff`.
 
 Every layout stage runs at a fixed thread count, whatever `THREADS` gives:
 8 for the tile (`LAYOUT_THREADS` in the Makefile) and 12 for the top
@@ -183,8 +193,8 @@ are recorded in `runs/release_1_0.rst`.
 
 Release 1.1 is to make the top rebuild to its own sign-off and its tile
 offsets independent of the route. The flow has changed as follows since
-Release 1.0. Its first final top is the build of 26 December 2026, which is
-not signed off (Status); no release run of it has passed.
+Release 1.0. Its first signed-off top is the build of 27 December 2026
+(Status); no release run of it, from an empty folder, has been made.
 
 - Layout stages run at a fixed 8 threads (8b34040).
 - The top's placement takes the isolation registers in order of name, and
@@ -227,35 +237,35 @@ not signed off (Status); no release run of it has passed.
   from 10 um west of the tiles' east edge to 1 um east of it, with their
   taps, so the strip's cells stay out of the channels' east ends, which
   every net of the tiles' north pins passes (f57f0d3).
+- The top's repairs at placement, tree and global route buffer every net
+  over 120 um, and the routed ECO's repair_design keeps 3% of a limit in
+  hand, not a tenth (0d24b98). Long strip nets that the global route's
+  estimate passed had come out of extraction up to 56 ps over the slew
+  limit, and the ECO's buffers on them could not be routed.
 
 ## Open items
 
-- The top of the current RTL (a65489f) has no GDS. Its build at f57f0d3
-  stopped in the routed ECO's first round: the route of the changed nets
-  stood at 416 violations from its second iteration to its 64th, shorts of
-  the nets of 27 buffers that repair_design inserted for slews 0.8 to 1.2
-  ps over the 320 ps limit, against older nets in the strip, every 4 um or
-  so along long vertical M5 and M7 wires. Each of three repair rounds took
-  up the 186 nets of the report and ended at 416 again. The run of a75db60 had
-  routed the same round clean. The cause was not traced (design review,
-  row 56; `runs/lsu_top_sample_reset.rst`).
-- The drc failure of the build before (M4.S.2 where a top via met a tile
-  patch that the abstract left out) has its fix in 96e47ed, with the pins
-  drawn on their metal, but no top has reached sign-off on it. The deck
-  runs on 191 of the die's 952 windows. A probe of that build's tile edges
-  (outside the project, drawing datatype alone) had found six top vias on
-  M4 pins 25 nm past the end of the tile's drawn wire, which the drawn pins
-  now cover, and eight places on M5 and seven on M6 under 40 nm whose kind
-  was not worked out.
-- The two early closes of the routed ECO's incremental global route now
-  write their own congestion report (96e47ed); one had written a file named
-  0x04 into the checkout. No build has reached those branches since.
+- The drc deck runs on 191 of the die's 952 windows, so the top's drc
+  pass covers those windows alone. A probe of the build before the drawn
+  pins (outside the project, drawing datatype alone) had found eight places
+  on M5 and seven on M6 under 40 nm at the tile's edges whose kind was not
+  worked out; no later probe looked for them.
+- The flow gives its congestion report files to `global_route
+  -end_incremental`, which does not write them, while each `global_route
+  -start_incremental` writes the report of the stage's first global route
+  into a file named by the byte 0x04 in the working folder (run
+  lsu_top_sample_reset_c). Giving the file to `-start_incremental` instead
+  changes inputs of the top's global-route, clock and ECO stages, so it
+  waits for the next rebuild of the top; until then a build leaves that
+  file in the checkout.
 - The global placement stage cuts the channels' rows from 10 um west of the
-  tiles' east edge, and removes the 86 taps there. No sign-off has yet
-  checked a top with those taps gone.
+  tiles' east edge, and removes the 86 taps there. The top's sign-off
+  passed without them; no check of the distance from a cell to its
+  nearest tap was read for this.
 - When the ECO's first round sizes the tiles' clock drivers and later
   rounds miss their margins, the stage may keep round 0's database, which
-  lacks those sizes. The build of a75db60 met its margins in round 1.
+  lacks those sizes. The builds of a75db60 and 0d24b98 met their margins
+  in round 1.
 - `make fetch-skew` forces signals inside the top, so the sign-off's
   gate-level and mutant runs do not run `test=fetch_skew`. It models the
   bits falling to 0 within one `ring_clk` cycle, and with the counts it
@@ -263,13 +273,18 @@ not signed off (Status); no release run of it has passed.
 - The top's layout now runs at 12 threads. A second top build at that
   count has not been compared with this one, so the repeatability shown at
   8 threads (`runs/lsu_top_repeat_compare_be3ebf3.txt`) is not shown at 12.
-- Every later call of the router on the routed top stops at once on a tile
-  pin without an access point (DRT-1231): on u_tile_0/rsp_data[10] in the
-  builds of be3ebf3, even with no net taken up, and on
-  u_tile_7/rsp_data[18] in both later calls of the build of a75db60, and
-  on u_tile_3/rsp_tag[1] in the ECO of the build of f57f0d3.
-  The stop costs a start of the router, and the 344 nets near the pin are
-  routed again each time (design review, row 47).
+- Later calls of the router on the routed top have stopped at once on a
+  tile pin without an access point (DRT-1231): on u_tile_0/rsp_data[10] in
+  the builds of be3ebf3, on u_tile_7/rsp_data[18] in the build of a75db60
+  and on u_tile_3/rsp_tag[1] in the ECO of the build of f57f0d3. Each stop
+  costs a start of the router, and the 344 nets near the pin are routed
+  again (design review, row 47). The build of 0d24b98 had no such stop.
+- The routed ECO still buffers a net whose slew extraction puts within 3%
+  of its limit, and the route of those buffers' nets holds every other net
+  in place. Two such buffers routed clean in run lsu_top_sample_reset_c;
+  27 did not in run lsu_top_sample_reset_b. With the 120 um limit, 5 pins
+  still came out of extraction over the limit, the worst at 339.9 ps; the
+  lengths of their nets were not read.
 - The clock nets route together with the signal nets in the detailed
   route, not before them, since the router takes no set of nets to route
   first. They keep that route through the clock stage's and the ECO's
