@@ -8,7 +8,7 @@ in a 16-entry miss table, and return the loaded values in token order. The top,
 `lsu_top`, holds the crossbar to four cache bank ports, the isolation clamps and a
 register ring on its own clock, all on the always-on rail `VDD`.
 
-![lsu_top by function, 161.7 x 555.7 um: the tiles in a column, the channels between them, and the always-on strip to the east with the crossbar (blue), the ring (green) and the clamps (red); run lsu_top_fetch_sample_b, layout inputs of commit a75db60](runs/lsu_top_map.png)
+![lsu_top by function, 161.7 x 555.7 um: the tiles in a column, the channels between them, and the always-on strip to the east with the crossbar (blue), the ring (green) and the clamps (red); run lsu_top_sample_reset_c, layout inputs of commit 0d24b98](runs/lsu_top_map.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan and of the implementation in
